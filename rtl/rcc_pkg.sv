@@ -86,6 +86,15 @@ package rcc_pkg;
   // held for the ECO 2 eviction counter
   localparam logic [11:0] TOP_REG_RESERVED_EVICT_HOLES = 12'h024;
 
+  // slice pipeline operations
+  localparam logic [1:0] OP_UPDATE = 2'd0;
+  localparam logic [1:0] OP_INSTALL = 2'd1;
+  localparam logic [1:0] OP_VISIT = 2'd2;
+  localparam logic [1:0] OP_EVICT = 2'd3;
+
+  // miss chains per slice, one per QP with queued requests
+  localparam int CHAINS = 24;
+
   // QPN hash
   function automatic logic [9:0] qpn_index(input logic [15:0] qpn);
     qpn_index = qpn[9:0] ^ {qpn[15:10], qpn[15:12]};
@@ -93,6 +102,16 @@ package rcc_pkg;
 
   function automatic logic [15:0] qpn_from_index(input logic [9:0] index, input logic [5:0] tag);
     qpn_from_index = {tag, index ^ {tag, tag[5:2]}};
+  endfunction
+
+  // find the slice of a QPN
+  function automatic logic [1:0] qpn_slice(input logic [15:0] qpn);
+    qpn_slice = 2'(qpn_index(qpn));
+  endfunction
+
+  // count repeater flops between a slice and the west end (1, 1, 2, 2)
+  function automatic int west_stages(input int slice);
+    west_stages = slice / 2 + 1;
   endfunction
 
 endpackage
