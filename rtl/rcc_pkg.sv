@@ -2,7 +2,7 @@
 package rcc_pkg;
 
   // sizing
-  localparam int WINDOW = 90;
+  localparam int WINDOW = 64;
   localparam int SETS = 256;
   localparam int WAYS = 4;
   localparam int SLICES = 4;
