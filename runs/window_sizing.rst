@@ -19,13 +19,13 @@ the specification accepts. Every other setting was the same.
      - 47,534
      - 8,047
      - 338
-     - 6,117
+     - 6,113
      - 12,533.9
    * - 64
      - 44,477
      - 7,839
      - 338
-     - 5,765
+     - 5,761
      - 12,182.2
 
 The line word holds base_psn, the bitmap, high_water and posted_end, so
