@@ -1,0 +1,1633 @@
+// Realgar-RCC top-level testbench
+module rcc_tb;
+  import rcc_pkg::*;
+  import rcc_model_pkg::*;
+  import rcc_bench_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // north and south ports
+  logic sack_valid = 1'b0;
+  logic sack_ready;
+  logic [SACK_W-1:0] sack_data = '0;
+  logic notice_valid = 1'b0;
+  logic [NOTICE_W-1:0] notice_data = '0;
+  logic notice_credit;
+  logic rtx_valid;
+  logic rtx_ready = 1'b0;
+  logic [RTX_W-1:0] rtx_data;
+
+  // AXI4
+  logic [AXI_ID_W-1:0] axi_awid;
+  logic [AXI_ADDR_W-1:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [AXI_DATA_W-1:0] axi_wdata;
+  logic [AXI_DATA_W/8-1:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [AXI_ID_W-1:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [AXI_ID_W-1:0] axi_arid;
+  logic [AXI_ADDR_W-1:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [AXI_ID_W-1:0] axi_rid;
+  logic [AXI_DATA_W-1:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  // scan, held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  rcc_top dut (.*);
+
+  rcc_tb_axi_memory memory (.*);
+
+  // Cycles of core_rst_n low, counted at the sampling edges, after which the SACK port must refuse a record
+  // and the south outputs must be idle and zero. The two-flop synchronizer and a registered ready take 3 edges.
+  localparam int RESET_ACCEPT_LIMIT = 4;
+  localparam int RESET_QUIET_LIMIT = 6;
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.111;
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+  longint stall_limit = 10000;
+  longint progress_cycle = 0;
+  int core_low = 0;
+  longint core_exempt_until = 0;
+  int credits = 0;
+  int credits_granted = 0;
+  longint sack_accepted = 0;
+  longint notices_sent = 0;
+  longint holes_seen = 0;
+  longint responses_seen = 0;
+  bit audit_axi_counts = 1'b1;
+  longint post_off_cycle[SLICES];
+  logic [RTX_W-1:0] rtx_data_last = '0;
+  logic rtx_valid_last = 1'b0;
+  logic rtx_ready_last = 1'b0;
+
+  // Generate core_clk from the run's period and fabric_clk at half its rate, rising together.
+  // Delays are written in picoseconds so that they hold under any time unit.
+  // verilator lint_off ZERODLY
+  initial begin
+    int period_ps;
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      core_clk = 1'b1;
+      fabric_clk = !fabric_clk;
+      #(high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+  // verilator lint_on ZERODLY
+
+  function automatic void fail_now(string text);
+    $display("ERROR cycle %0d: %s", cycle, text);
+    report_state();
+    model.report_expected(10);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void report_state();
+    $display("  sack_valid %0d sack_ready %0d rtx_valid %0d rtx_ready %0d notice credits %0d",
+             sack_valid, sack_ready, rtx_valid, rtx_ready, credits);
+    $display("  AXI arvalid %0d arready %0d rvalid %0d rready %0d awvalid %0d awready %0d wvalid %0d wready %0d bvalid %0d bready %0d",
+             axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready);
+    $display("  memory: %0d reads waiting, %0d addresses and %0d beats unpaired, %0d responses waiting, %0d reads and %0d writes open",
+             memory.reads.size(), memory.addresses.size(), memory.beats.size(), memory.responses.size(), reads_open, writes_open);
+    if (axi_rvalid) begin
+      $display("  AXI R offered: id %h qpn %0d (slice %0d set %0d)", axi_rid, memory.read_now.qpn, slice_of(memory.read_now.qpn), set_of(memory.read_now.qpn));
+    end
+  endfunction
+
+  // Check and process a configuration response
+  function automatic void config_response(logic [RTX_W-1:0] record);
+    config_expect_t expect_now;
+    logic [31:0] data;
+    responses_seen++;
+    if (record[21:0] != '0) begin
+      model.error($sformatf("configuration response %h has nonzero low bits", record));
+    end
+    if (config_expects.size() == 0) begin
+      model.error($sformatf("configuration response %h with no access open", record));
+      return;
+    end
+    expect_now = config_expects.pop_front();
+    data = record[53:22];
+    if (record[61:54] != expect_now.tag) begin
+      model.error($sformatf("%s: response tag %h, expected %h", expect_now.what, record[61:54], expect_now.tag));
+    end
+    if ((data & expect_now.known) != (expect_now.value & expect_now.known)) begin
+      model.error($sformatf("%s: read %h, expected %h (bits %h)", expect_now.what, data, expect_now.value, expect_now.known));
+    end
+    if (expect_now.capture >= 0) begin
+      captured[expect_now.capture] = data;
+    end
+  endfunction
+
+  // Take a configuration packet at acceptance and predict its response
+  function automatic void config_accept(logic [SACK_W-1:0] record);
+    config_check_t check;
+    config_expect_t expect_now;
+    logic [31:0] value;
+    logic [31:0] known;
+    bit write;
+    write = record[87:86] == SACK_KIND_CFG_WRITE;
+    model.configure(write, int'(record[85:83]), record[82:71], record[70:39], value, known);
+    check.capture = -1;
+    if (config_checks.size() > 0) begin
+      check = config_checks.pop_front();
+      if (!check.use_model && !write) begin
+        value = check.value;
+        known = check.known;
+      end
+    end
+    if (write) begin
+      value = '0;
+      known = '1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (record[85:83] == 3'(s) && record[82:71] == SLICE_REG_CONTROL && write) begin
+        post_off_cycle[s] = record[39] ? 0 : cycle;
+      end
+    end
+    expect_now.tag = record[38:31];
+    expect_now.value = value;
+    expect_now.known = known;
+    expect_now.capture = check.capture;
+    expect_now.cycle = cycle;
+    expect_now.what = $sformatf("%s target %0d address %h", write ? "write" : "read", record[85:83], record[82:71]);
+    config_expects.push_back(expect_now);
+  endfunction
+
+  // Core-domain driver and checker
+  always @(posedge core_clk) begin
+    logic [1:0] kind;
+    int qpn;
+    int count;
+    cycle++;
+    model.cycle = cycle;
+
+    // reset bookkeeping
+    if (!core_rst_n) begin
+      if (core_low == 0) begin
+        model.core_reset();
+        config_expects.delete();
+        config_checks.delete();
+        reads_done = 0;
+        credits_granted = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          writes_slice[s] = 0;
+          post_off_cycle[s] = 0;
+        end
+      end
+      core_low++;
+      core_exempt_until = cycle + 5;
+      credits = 0;
+    end else begin
+      core_low = 0;
+    end
+
+    if (trace_from >= 0 && cycle >= trace_from && (core_low > 0 || cycle < core_exempt_until)) begin
+      $display("cycle %0d: core_rst_n %0d low %0d sack_valid %0d sack_ready %0d rtx_valid %0d notice_credit %0d",
+               cycle, core_rst_n, core_low, sack_valid, sack_ready, rtx_valid, notice_credit);
+    end
+
+    // outputs while in reset
+    if (core_low >= RESET_QUIET_LIMIT) begin
+      if (rtx_valid || rtx_data != '0 || sack_ready || notice_credit) begin
+        model.error($sformatf("core reset: rtx_valid %0d rtx_data %h sack_ready %0d notice_credit %0d", rtx_valid, rtx_data, sack_ready, notice_credit));
+      end
+    end
+
+    // retransmit port hold rule
+    if (cycle > core_exempt_until) begin
+      if (rtx_valid_last && !rtx_ready_last) begin
+        if (!rtx_valid) begin
+          model.error("rtx_valid dropped without rtx_ready");
+        end else if (rtx_data != rtx_data_last) begin
+          model.error($sformatf("rtx_data changed from %h to %h while waiting for rtx_ready", rtx_data_last, rtx_data));
+        end
+      end else if (!rtx_valid && rtx_data != rtx_data_last) begin
+        model.error($sformatf("rtx_data changed from %h to %h while rtx_valid was low", rtx_data_last, rtx_data));
+      end
+    end
+
+    // retransmit requests and configuration responses
+    if (rtx_valid && rtx_ready) begin
+      progress_cycle = cycle;
+      if (core_rst_n && cycle > core_exempt_until) begin
+        kind = rtx_data[63:62];
+        if (kind == RTX_KIND_HOLE) begin
+          holes_seen++;
+          qpn = int'(rtx_data[61:46]);
+          if (trace_from >= 0 && cycle >= trace_from) begin
+            $display("cycle %0d: hole qpn %0d psn %0d count %0d path %0d", cycle, qpn, rtx_data[45:22], rtx_data[21:14], rtx_data[13:8]);
+          end
+          count = int'(rtx_data[21:14]);
+          if (rtx_data[7:0] != '0 || count < 1 || count > WINDOW) begin
+            model.error($sformatf("hole record %h malformed", rtx_data));
+          end
+          if (post_off_cycle[slice_of(qpn)] != 0 && cycle > post_off_cycle[slice_of(qpn)] + 200) begin
+            model.error($sformatf("hole qpn %0d of slice %0d posted while posting is disabled", qpn, slice_of(qpn)));
+          end
+          model.check_hole(qpn, rtx_data[45:22], count, int'(rtx_data[13:8]));
+        end else if (kind == RTX_KIND_CFG_RESP) begin
+          config_response(rtx_data);
+        end else begin
+          model.error($sformatf("retransmit record %h of unknown kind", rtx_data));
+        end
+      end
+    end
+
+    // SACK port
+    if (sack_valid && sack_ready) begin
+      progress_cycle = cycle;
+      sack_accepted++;
+      if (core_low >= RESET_ACCEPT_LIMIT) begin
+        model.error($sformatf("SACK port accepted a record %0d cycles into core reset", core_low));
+      end else if (core_rst_n) begin
+        kind = sack_data[87:86];
+        if (kind == SACK_KIND_SACK) begin
+          if (trace_from >= 0 && cycle >= trace_from) begin
+            $display("cycle %0d: SACK qpn %0d slice %0d set %0d ack %0d first %0d count %0d", cycle, sack_data[85:70],
+                     slice_of(int'(sack_data[85:70])), set_of(int'(sack_data[85:70])), sack_data[63:40], sack_data[39:16], sack_data[15:8]);
+          end
+          model.update(sack_request(sack_data));
+        end else if (kind == SACK_KIND_CFG_WRITE || kind == SACK_KIND_CFG_READ) begin
+          config_accept(sack_data);
+        end
+      end
+    end
+
+    // notice port
+    if (core_rst_n) begin
+      if (notice_credit) begin
+        credits++;
+        credits_granted++;
+        progress_cycle = cycle;
+      end
+      if (credits > NOTICE_DEPTH) begin
+        model.error($sformatf("notice credits held %0d exceed the queue depth", credits));
+      end
+      if (notice_valid) begin
+        notices_sent++;
+        if (notice_data[47:46] != 2'd3) begin
+          model.update(notice_request(notice_data));
+        end
+      end
+    end
+
+    // drive the next SACK record, held until accepted
+    if (!sack_valid || sack_ready) begin
+      if (sack_queue.size() > 0) begin
+        sack_data <= sack_queue.pop_front();
+        sack_valid <= 1'b1;
+      end else if (sack_traffic) begin
+        sack_data <= traffic_sack(next_traffic_qpn());
+        sack_valid <= 1'b1;
+      end else begin
+        sack_valid <= 1'b0;
+      end
+    end
+
+    // drive the next notice while holding a credit
+    if (core_rst_n && credits > 0 && notice_queue.size() > 0) begin
+      notice_data <= notice_queue.pop_front();
+      notice_valid <= 1'b1;
+      credits--;
+    end else if (core_rst_n && credits > 0 && notice_traffic) begin
+      notice_data <= traffic_notice();
+      notice_valid <= 1'b1;
+      credits--;
+    end else begin
+      notice_valid <= 1'b0;
+    end
+
+    // retransmit port back-pressure
+    rtx_ready <= cycle >= rtx_stall_until && chance(rtx_ready_percent);
+
+    rtx_data_last = rtx_data;
+    rtx_valid_last = rtx_valid;
+    rtx_ready_last = rtx_ready;
+
+    // watchdog
+    if (model.errors >= model.error_limit) begin
+      fail_now("too many errors");
+    end
+    if (cycle >= cycle_limit) begin
+      fail_now($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+    end
+    if (cycle - progress_cycle > stall_limit && work_open()) begin
+      fail_now($sformatf("watchdog: no progress for %0d cycles (SACK queue %0d, notices %0d, responses open %0d, holes open %0d)",
+                         stall_limit, sack_queue.size() + int'(sack_valid), notice_queue.size(), config_expects.size(), model.expected_open));
+    end
+    if (config_expects.size() > 0 && cycle - config_expects[0].cycle > 4000 && core_rst_n) begin
+      fail_now($sformatf("%s: no response after 4000 cycles", config_expects[0].what));
+    end
+  end
+
+  function automatic bit work_open();
+    return sack_valid || sack_queue.size() > 0 || notice_queue.size() > 0 || config_expects.size() > 0
+        || model.expected_open > 0 || !memory.idle();
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Sequencing helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic reset_core(int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Hold fabric reset for a number of fabric cycles
+  task automatic reset_fabric(int length);
+    @(negedge core_clk);
+    fabric_rst_n = 1'b0;
+    repeat (2 * length) @(negedge core_clk);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both(int core_length, int fabric_length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    for (int i = 1; i <= 2 * fabric_length || i <= core_length; i++) begin
+      @(negedge core_clk);
+      if (i == core_length) begin
+        core_rst_n = 1'b1;
+      end
+      if (i == 2 * fabric_length) begin
+        fabric_rst_n = 1'b1;
+      end
+    end
+  endtask
+
+  // Queue a configuration access; known = 0 leaves the read value unchecked
+  task automatic config_access(bit write, int target, logic [11:0] address, logic [31:0] data,
+                               logic [31:0] value = '0, logic [31:0] known = '1, int capture = -1, bit use_model = 1'b1);
+    config_check_t check;
+    logic [7:0] tag;
+    tag = 8'(random32());
+    check.use_model = use_model;
+    check.value = use_model ? '0 : value;
+    check.known = use_model ? '1 : known;
+    check.capture = capture;
+    config_checks.push_back(check);
+    sack_queue.push_back(config_record(write, target, address, data, tag));
+  endtask
+
+  task automatic config_write(int target, logic [11:0] address, logic [31:0] data);
+    config_access(1'b1, target, address, data);
+  endtask
+
+  task automatic config_read(int target, logic [11:0] address);
+    config_access(1'b0, target, address, '0);
+  endtask
+
+  task automatic config_expect(int target, logic [11:0] address, logic [31:0] value, logic [31:0] known = '1);
+    config_access(1'b0, target, address, '0, value, known, -1, 1'b0);
+  endtask
+
+  task automatic config_capture(int target, logic [11:0] address, int capture);
+    config_access(1'b0, target, address, '0, '0, '0, capture, 1'b0);
+  endtask
+
+  task automatic config_wait();
+    int guard;
+    guard = 0;
+    while ((config_checks.size() > 0 || config_expects.size() > 0) && guard < 20000) begin
+      cycles(1);
+      guard++;
+    end
+  endtask
+
+  function automatic bit quiet_now();
+    return sack_queue.size() == 0 && !sack_valid && notice_queue.size() == 0 && config_expects.size() == 0
+        && config_checks.size() == 0 && model.expected_open == 0 && !rtx_valid && memory.idle();
+  endfunction
+
+  // Wait until nothing is open anywhere for a number of cycles
+  task automatic wait_quiet(int idle = 64, int limit = 30000);
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < idle) begin
+      cycles(1);
+      waited++;
+      still = quiet_now() ? still + 1 : 0;
+      if (waited > limit) begin
+        model.error($sformatf("not quiet after %0d cycles (SACK queue %0d, notices %0d, responses open %0d, holes open %0d, AXI idle %0d, rtx_valid %0d)",
+                              limit, sack_queue.size(), notice_queue.size(), config_expects.size(), model.expected_open, memory.idle(), rtx_valid));
+        model.report_expected(10);
+        return;
+      end
+    end
+  endtask
+
+  task automatic push_sack(logic [SACK_W-1:0] record);
+    sack_queue.push_back(record);
+  endtask
+
+  task automatic push_notice(int kind, int qpn, psn_t psn, int path);
+    notice_queue.push_back(notice_record(kind, qpn, psn, path));
+  endtask
+
+  // Make each QP resident with one update that changes nothing
+  task automatic warm(int qpns[$]);
+    foreach (qpns[i]) begin
+      push_sack(style_sack(qpns[i], STYLE_KICK, 0));
+    end
+    wait_quiet();
+  endtask
+
+  // Evict every line of the sets that hold these QPs, through four QPs of reserved tags
+  task automatic flush(int qpns[$]);
+    bit done[int];
+    int key;
+    foreach (qpns[i]) begin
+      key = slice_of(qpns[i]) * 256 + set_of(qpns[i]);
+      if (!done.exists(key)) begin
+        done[key] = 1'b1;
+        for (int tag = 60; tag < 64; tag++) begin
+          push_sack(style_sack(qpn_at(slice_of(qpns[i]), set_of(qpns[i]), tag), STYLE_KICK, 0));
+        end
+      end
+    end
+    wait_quiet(100);
+  endtask
+
+  // Post every hole that is still unrequested through updates that change nothing
+  task automatic drain_holes(int rounds = 40);
+    int pending[$];
+    for (int round = 0; round < rounds; round++) begin
+      wait_quiet(80);
+      pending.delete();
+      foreach (model.qps[q]) begin
+        if (model.qps[q].epoch == model.epoch && model.pending_hole(q)) begin
+          pending.push_back(q);
+        end
+      end
+      if (pending.size() == 0) begin
+        $display("cycle %0d: every hole requested after %0d rounds", cycle, round);
+        return;
+      end
+      foreach (pending[i]) begin
+        push_sack(style_sack(pending[i], STYLE_KICK, 0));
+      end
+    end
+    foreach (pending[i]) begin
+      model.error($sformatf("qpn %0d still has an unrequested hole", pending[i]));
+    end
+  endtask
+
+  // Read every counter and status after the traffic has stopped and compare with what the bench saw
+  task automatic audit();
+    int updates;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    if (!core_rst_n) begin
+      return;
+    end
+
+    // stop the sweep so that no eviction starts while the counters are read
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet(200);
+    $display("cycle %0d: reading status and counters", cycle);
+    for (int s = 0; s < SLICES; s++) begin
+      config_expect(s, SLICE_REG_STATUS, {16'd0, 4'(HOLE_CREDITS), 7'd0, 4'd0, 1'b1});
+      config_expect(s, SLICE_REG_HOLE_COUNT, 32'(model.holes_slice[s]));
+      config_capture(s, SLICE_REG_HIT_COUNT, 10 * s);
+      config_capture(s, SLICE_REG_MISS_COUNT, 10 * s + 1);
+      config_capture(s, SLICE_REG_EVICT_COUNT, 10 * s + 2);
+    end
+    config_expect(int'(CFG_TARGET_TOP), TOP_REG_STATUS, {15'd0, axi_error_sent, 2'd0, 6'd0, 8'd0},
+                  audit_axi_counts ? 32'hFFFF_FFFF : 32'hFFFE_FFFF);
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_FILL_COUNT, 100);
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_VICTIM_HIT_COUNT, 101);
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_WRITEBACK_COUNT, 102);
+    config_wait();
+    for (int s = 0; s < SLICES; s++) begin
+      updates = model.updates_slice[s];
+      hits = captured[10 * s];
+      misses = captured[10 * s + 1];
+      $display("cycle %0d: slice %0d updates %0d hits %0d misses %0d evictions %0d writes %0d holes %0d",
+               cycle, s, updates, hits, misses, captured[10 * s + 2], writes_slice[s], model.holes_slice[s]);
+      if (int'(hits) + int'(misses) != updates && int'(hits) != updates) begin
+        model.error($sformatf("slice %0d counted %0d hits and %0d misses for %0d updates", s, hits, misses, updates));
+      end
+      if (audit_axi_counts && int'(captured[10 * s + 2]) < writes_slice[s]) begin
+        model.error($sformatf("slice %0d counted %0d evictions but %0d lines were written back", s, captured[10 * s + 2], writes_slice[s]));
+      end
+    end
+    $display("cycle %0d: fills %0d victim hits %0d reads %0d write-backs %0d (B responses %0d)",
+             cycle, captured[100], captured[101], reads_done, captured[102], model.writebacks);
+    if (audit_axi_counts) begin
+      if (int'(captured[100]) != int'(captured[101]) + reads_done) begin
+        model.error($sformatf("FILL_COUNT %0d is not VICTIM_HIT_COUNT %0d plus %0d AXI reads", captured[100], captured[101], reads_done));
+      end
+      if (int'(captured[102]) != model.writebacks) begin
+        model.error($sformatf("WRITEBACK_COUNT %0d, but %0d write responses were given", captured[102], model.writebacks));
+      end
+    end
+  endtask
+
+  task automatic start_run(int core_length = 10, int fabric_length = 10);
+    reset_both(core_length, fabric_length);
+    cycles(4);
+    wait_quiet(20, 2000);
+    $display("cycle %0d: out of reset", cycle);
+  endtask
+
+  task automatic traffic_off();
+    sack_traffic = 1'b0;
+    notice_traffic = 1'b0;
+    hot_percent = 0;
+    fresh_percent = 0;
+  endtask
+
+  function automatic void range_qpns(ref int list[$], input int first, input int count, input int stride = 1);
+    list.delete();
+    for (int i = 0; i < count; i++) begin
+      list.push_back(first + i * stride);
+    end
+  endfunction
+
+  function automatic void set_weights(int gap, int fill, int advance, int kick, int odd);
+    sack_style_weight[STYLE_GAP] = gap;
+    sack_style_weight[STYLE_FILL] = fill;
+    sack_style_weight[STYLE_ADVANCE] = advance;
+    sack_style_weight[STYLE_KICK] = kick;
+    sack_style_weight[STYLE_ODD] = odd;
+  endfunction
+
+  // Push a burst of SACKs for one QP, each built on the line the previous one leaves
+  task automatic burst(int qpn, int count, int styles[$]);
+    line_t line;
+    logic [SACK_W-1:0] record;
+    line = model.peek(qpn);
+    for (int i = 0; i < count; i++) begin
+      record = style_sack_line(qpn, line, styles[random_range(0, styles.size() - 1)], random_range(0, 63));
+      line = line_after(line, record);
+      push_sack(record);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  // Sustained workload: one SACK and one notice offered every cycle over warm QPs of all slices
+  task automatic test_workload();
+    int qpns[$];
+    longint sack_start;
+    longint notice_start;
+    int window;
+    real sack_rate;
+    real notice_rate;
+    start_run();
+    range_qpns(qpns, 0, 1024);
+    $display("cycle %0d: warming %0d QPs", cycle, qpns.size());
+    warm(qpns);
+    sack_qpns = qpns;
+    sack_cursor = 0;
+    notice_qpns.delete();
+    foreach (qpns[i]) begin
+      notice_qpns.push_back((i + 512) % 1024);
+    end
+    notice_cursor = 0;
+    set_weights(25, 20, 45, 5, 5);
+    keep_clean = 1'b1;
+    sack_traffic = 1'b1;
+    notice_traffic = 1'b1;
+    cycles(300);
+    window = 4000;
+    sack_start = sack_accepted;
+    notice_start = notices_sent;
+    $display("FIGURE window_start_ns %0d", longint'($realtime / 1ns));
+    for (int part = 0; part < 4; part++) begin
+      cycles(window / 4);
+      $display("cycle %0d: %0d SACKs and %0d notices in the window", cycle, sack_accepted - sack_start, notices_sent - notice_start);
+    end
+    $display("FIGURE window_end_ns %0d", longint'($realtime / 1ns));
+    sack_rate = real'(sack_accepted - sack_start) / real'(window);
+    notice_rate = real'(notices_sent - notice_start) / real'(window);
+    $display("FIGURE sack_per_cycle %0.3f", sack_rate);
+    $display("FIGURE notice_per_cycle %0.3f", notice_rate);
+    if (sack_rate < 0.95 || notice_rate < 0.95) begin
+      model.error($sformatf("sustained rate %0.3f SACKs and %0.3f notices per cycle", sack_rate, notice_rate));
+    end
+    traffic_off();
+    wait_quiet();
+    audit();
+  endtask
+
+  // Hit latency from SACK acceptance to rtx_valid with the pipeline idle
+  task automatic test_latency();
+    int qpns[$];
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+    range_qpns(qpns, 0, 16);
+    warm(qpns);
+    model.hole_latency_max = 0;
+    for (int round = 0; round < 6; round++) begin
+      foreach (qpns[i]) begin
+        push_sack(style_sack(qpns[i], STYLE_GAP, random_range(0, 63)));
+        wait_quiet(24);
+      end
+      $display("cycle %0d: round %0d, largest hit latency %0d", cycle, round, model.hole_latency_max);
+    end
+    $display("FIGURE hit_latency_cycles %0d", model.hole_latency_max);
+    if (model.hole_latency_max > 14 || model.hole_latency_max <= 0) begin
+      model.error($sformatf("hit latency %0d cycles is outside 1 to 14", model.hole_latency_max));
+    end
+    flush(qpns);
+    audit();
+  endtask
+
+  typedef struct {
+    longint at;
+    int qpn;
+  } plan_t;
+
+  // R1: a SACK close behind the eviction of its own line, by replacement and by the sweep
+  task automatic test_eviction();
+    int resident[$];
+    int swept[$];
+    int planned[$];
+    plan_t plan[$];
+    plan_t step;
+    int slice;
+    int set;
+    int first_qpn;
+    int first_set;
+    int position;
+    int picked;
+    int offset_cycles;
+    int refilled;
+    real spacing;
+    longint first_cycle;
+    longint later_cycle;
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+
+    // fill 48 sets of four lines
+    for (int d = 0; d < 48; d++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        resident.push_back(qpn_at(d % 4, 20 + d, tag));
+        push_sack(style_sack(resident[$], STYLE_GAP, tag));
+      end
+    end
+    wait_quiet();
+    $display("cycle %0d: replacement evictions, SACKs 0 to 47 cycles behind the newcomer", cycle);
+
+    // a newcomer evicts one line; SACKs follow for the likely victims
+    for (int d = 0; d < 48; d++) begin
+      slice = d % 4;
+      set = 20 + d;
+      push_sack(style_sack(qpn_at(slice, set, 4), STYLE_GAP, 4));
+      cycles(d);
+      push_sack(style_sack(qpn_at(slice, set, 0), STYLE_GAP, 5));
+      cycles(3);
+      push_sack(style_sack(qpn_at(slice, set, 1), STYLE_GAP, 6));
+      wait_quiet(20);
+      resident.push_back(qpn_at(slice, set, 4));
+    end
+
+    // Fill sets 100 to 255 of slice 0 with one line each. One eviction a visit stays within the
+    // write-back rate, so the visits keep an even spacing and can be predicted.
+    for (int s = 100; s < 256; s++) begin
+      swept.push_back(qpn_at(0, s, 9));
+      push_sack(style_sack(swept[$], STYLE_GAP, 9));
+    end
+    wait_quiet();
+    evicted_qpns.delete();
+    evicted_cycle.delete();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_SWEEP_INTERVAL, 8);
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 1);
+    $display("cycle %0d: sweep every 8 cycles, waiting for the first sweep eviction", cycle);
+
+    // Learn the phase and the spacing of the visits from the write-backs of swept lines. The spacing
+    // is measured because a visit waits for every slice's sweep credit and may exceed the interval.
+    first_qpn = -1;
+    later_cycle = -1;
+    for (int wait_cycle = 0; wait_cycle < 14000 && later_cycle < 0; wait_cycle++) begin
+      cycles(1);
+      while (evicted_qpns.size() > 0) begin
+        if ((evicted_qpns[0] >> 10) == 9) begin
+          if (first_qpn < 0) begin
+            first_qpn = evicted_qpns[0];
+            first_set = set_of(first_qpn);
+            first_cycle = evicted_cycle[0];
+          end else if ((set_of(evicted_qpns[0]) - first_set + 256) % 256 == 16) begin
+            later_cycle = evicted_cycle[0];
+          end
+        end
+        void'(evicted_qpns.pop_front());
+        void'(evicted_cycle.pop_front());
+      end
+    end
+    if (later_cycle < 0) begin
+      model.error("the sweep evicted too few idle lines");
+      return;
+    end
+    spacing = real'(later_cycle - first_cycle) / 16.0;
+    $display("cycle %0d: set %0d written back at cycle %0d, visits %0.1f cycles apart; SACKs follow the visits of later sets",
+             cycle, first_set, first_cycle, spacing);
+
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_VICTIM_HIT_COUNT, 500);
+
+    // SACKs from 134 cycles before to 40 cycles after the predicted write-back of every fourth set.
+    // The SACKs are spread out because those that miss slow the SACK port and would shift the rest.
+    picked = 0;
+    for (int k = 40; k < 256 && picked < 30; k += 4) begin
+      position = (first_set + k) % 256;
+      if (position >= 100) begin
+        offset_cycles = int'(spacing * real'(k)) + 40 - 6 * picked;
+        step.at = first_cycle + longint'(offset_cycles);
+        step.qpn = qpn_at(0, position, 9);
+        plan.push_back(step);
+        picked++;
+      end
+    end
+    foreach (plan[i]) begin
+      while (cycle + 1 < plan[i].at) begin
+        cycles(1);
+      end
+      push_sack(style_sack(plan[i].qpn, STYLE_GAP, 10));
+      planned.push_back(plan[i].qpn);
+    end
+    cycles(2200);
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+
+    // count the SACKs that found their line evicted and brought it back from memory or the victim buffer
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_VICTIM_HIT_COUNT, 501);
+    config_wait();
+    refilled = int'(captured[501] - captured[500]);
+    foreach (planned[i]) begin
+      if (ar_count.exists(planned[i]) && ar_count[planned[i]] > 1) begin
+        refilled++;
+      end
+    end
+    $display("cycle %0d: %0d of %0d SACKs met the sweep eviction of their own line (%0d from the victim buffer)",
+             cycle, refilled, planned.size(), captured[501] - captured[500]);
+    if (refilled == 0 || refilled == planned.size()) begin
+      model.error("the SACKs did not straddle the sweep visits of their lines");
+    end
+    $display("cycle %0d: flushing every set used", cycle);
+    flush(resident);
+    flush(planned);
+
+    // reload every flushed line from context memory, update it and write it back again
+    $display("cycle %0d: reloading %0d lines from context memory", cycle, resident.size());
+    foreach (resident[i]) begin
+      push_sack(style_sack(resident[i], STYLE_GAP, 12));
+    end
+    wait_quiet();
+    flush(resident);
+    audit();
+  endtask
+
+  // Build a clean line for a QP: a SACK that receives everything up to the highest PSN
+  function automatic psn_t clean_base(int qpn);
+    line_t line;
+    line = model.peek(qpn);
+    return line.base + psn_t'(highest(line) + 1);
+  endfunction
+
+  // R2 sequence: one lost PSN, 40 later SACKs and a retransmission notice
+  task automatic lost_one(int qpn);
+    psn_t base;
+    base = clean_base(qpn);
+    push_sack(sack_record(qpn, 1, base, base + 1, 1));
+    for (int i = 1; i < 40; i++) begin
+      push_sack(sack_record(qpn, 2, base, base + psn_t'(1 + i), 1));
+      if (i == 10) begin
+        push_notice(int'(NOTICE_KIND_RETRANSMIT), qpn, base, 3);
+      end
+    end
+    push_sack(sack_record(qpn, 4, base + 41, '0, 0));
+  endtask
+
+  // R3 sequence: updates in consecutive cycles with base missing
+  task automatic back_to_back(int qpn, int count);
+    psn_t base;
+    base = clean_base(qpn);
+    for (int i = 1; i <= count; i++) begin
+      push_sack(sack_record(qpn, i, base, base + psn_t'(i), 1));
+    end
+    push_sack(sack_record(qpn, 7, base + psn_t'(count + 1), '0, 0));
+  endtask
+
+  // R2 and R3: one request per hole on hits and on replays after a fill
+  task automatic test_ordering();
+    int warm_qpns[$];
+    int used[$];
+    int cold;
+    int styles[$];
+    int qpn;
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+    range_qpns(warm_qpns, 0, 16);
+    warm(warm_qpns);
+    used = warm_qpns;
+
+    $display("cycle %0d: one lost PSN, 40 later SACKs and a retransmission notice, on hits", cycle);
+    for (int i = 0; i < 4; i++) begin
+      lost_one(warm_qpns[i]);
+    end
+    wait_quiet();
+    $display("cycle %0d: the same on replays after a fill", cycle);
+    for (int c = 0; c < SLICES; c++) begin
+      cold = qpn_at(c, 30, 12);
+      used.push_back(cold);
+      lost_one(cold);
+    end
+    wait_quiet();
+
+    $display("cycle %0d: two and three updates in consecutive cycles, hits and replays", cycle);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 4; i < 16; i++) begin
+        back_to_back(warm_qpns[i], 2 + (i + round) % 2);
+      end
+      wait_quiet(20);
+      for (int c = 0; c < SLICES; c++) begin
+        cold = qpn_at(c, 31 + round, 13);
+        used.push_back(cold);
+        back_to_back(cold, 2 + (c + round) % 2);
+        cold = qpn_at(c, 31 + round, 14);
+        used.push_back(cold);
+        back_to_back(cold, 3);
+      end
+      wait_quiet(20);
+    end
+
+    $display("cycle %0d: random bursts of two and three updates", cycle);
+    styles = '{STYLE_GAP, STYLE_GAP, STYLE_FILL, STYLE_ADVANCE, STYLE_KICK, STYLE_ODD};
+    for (int round = 0; round < 300; round++) begin
+      if (round % 3 == 0) begin
+        qpn = qpn_at(round % 4, 40 + round / 12, 15 + (round / 4) % 3);
+        used.push_back(qpn);
+      end else begin
+        qpn = warm_qpns[random_range(0, 15)];
+      end
+      burst(qpn, random_range(2, 3), styles);
+      if (round % 25 == 24) begin
+        wait_quiet(20);
+        $display("cycle %0d: %0d bursts", cycle, round + 1);
+      end
+    end
+    wait_quiet();
+    drain_holes();
+    flush(used);
+    audit();
+  endtask
+
+  // R4: rtx_ready low for 1,000 cycles under hole-heavy traffic on slices 0 and 1
+  task automatic test_rtx_stall();
+    int qpns[$];
+    int notice_list[$];
+    longint sack_start;
+    longint notice_start;
+    longint sacks_during;
+    longint notices_during;
+    start_run();
+    model.exact_holes = 1'b0;
+    for (int k = 0; k < 32; k++) begin
+      qpns.push_back(4 * k);
+      qpns.push_back(4 * k + 1);
+    end
+    range_qpns(notice_list, 256, 256);
+    warm(qpns);
+    warm(notice_list);
+    sack_qpns = qpns;
+    notice_qpns = notice_list;
+    set_weights(80, 10, 10, 0, 0);
+    keep_clean = 1'b0;
+    send_percent = 50;
+    sack_traffic = 1'b1;
+    notice_traffic = 1'b1;
+    cycles(300);
+    $display("cycle %0d: rtx_ready low for 1000 cycles", cycle);
+    sack_start = sack_accepted;
+    notice_start = notices_sent;
+    rtx_stall_until = cycle + 1000;
+    cycles(1000);
+    sacks_during = sack_accepted - sack_start;
+    notices_during = notices_sent - notice_start;
+    $display("cycle %0d: %0d SACKs and %0d notices accepted while rtx_ready was low", cycle, sacks_during, notices_during);
+    if (sacks_during < 500 || notices_during < 500) begin
+      model.error($sformatf("traffic stalled behind the retransmit port: %0d SACKs, %0d notices in 1000 cycles", sacks_during, notices_during));
+    end
+    cycles(300);
+    traffic_off();
+    wait_quiet();
+    drain_holes(80);
+    audit();
+  endtask
+
+  // R5: cold cache, all-miss traffic, slow reads and one hot QP
+  task automatic test_cold_miss();
+    longint sack_start;
+    start_run();
+    read_latency = 80;
+    read_jitter = 40;
+    hot_qpn = 4660;
+    hot_percent = 30;
+    fresh_percent = 100;
+    fresh_sets = 48;
+    sack_qpns.delete();
+    sack_qpns.push_back(hot_qpn);
+    range_qpns(notice_qpns, 32768, 128, 131);
+    set_weights(40, 20, 30, 5, 5);
+    keep_clean = 1'b1;
+    send_percent = 60;
+    sack_start = sack_accepted;
+    sack_traffic = 1'b1;
+    notice_traffic = 1'b1;
+    while (sack_accepted - sack_start < 800) begin
+      cycles(1000);
+      $display("cycle %0d: %0d SACKs, %0d AXI reads, %0d writes", cycle, sack_accepted - sack_start, reads_done, writes_done);
+    end
+    traffic_off();
+    wait_quiet();
+    audit();
+  endtask
+
+  // Wait for write-backs from the given sets and return their QPs in order; other write-backs are dropped
+  task automatic evictions(int sets[$], ref int qpns[$]);
+    int guard;
+    int key;
+    bit wanted[int];
+    qpns.delete();
+    foreach (sets[i]) begin
+      wanted[sets[i]] = 1'b1;
+    end
+    guard = 0;
+    while (qpns.size() < sets.size() && guard < 5000) begin
+      cycles(1);
+      guard++;
+      while (evicted_qpns.size() > 0) begin
+        key = slice_of(evicted_qpns[0]) * 256 + set_of(evicted_qpns[0]);
+        if (wanted.exists(key)) begin
+          qpns.push_back(evicted_qpns[0]);
+          wanted.delete(key);
+        end
+        void'(evicted_qpns.pop_front());
+        void'(evicted_cycle.pop_front());
+      end
+    end
+    if (qpns.size() != sets.size()) begin
+      model.error($sformatf("expected write-backs from %0d sets, saw %0d", sets.size(), qpns.size()));
+    end
+  endtask
+
+  // Let the pipeline finish without waiting for write responses
+  task automatic settle();
+    int guard;
+    guard = 0;
+    while ((sack_queue.size() > 0 || sack_valid || model.expected_open > 0) && guard < 5000) begin
+      cycles(1);
+      guard++;
+    end
+    cycles(60);
+  endtask
+
+  // Refill an evicted line; it comes from the victim buffer while its write response is outstanding
+  task automatic refill(int qpn, ref int victim_hits, ref int fills, ref bit known, ref int fills_slice[SLICES]);
+    if (memory.writes_at.exists(model.line_address(qpn)) && memory.writes_at[model.line_address(qpn)] > 0) begin
+      victim_hits++;
+    end else begin
+      known = 1'b0;
+    end
+    fills++;
+    fills_slice[slice_of(qpn)]++;
+    push_sack(style_sack(qpn, STYLE_GAP, 11));
+    settle();
+  endtask
+
+  // Send a newcomer into each of a list of full sets and return the lines they evict
+  task automatic newcomers(int slice_set[$], int tag, ref int victims[$], ref int fills, ref int fills_slice[SLICES]);
+    foreach (slice_set[i]) begin
+      push_sack(style_sack(qpn_at(slice_set[i] / 256, slice_set[i] % 256, tag), STYLE_GAP, 4));
+      fills++;
+      fills_slice[slice_set[i] / 256]++;
+    end
+    evictions(slice_set, victims);
+  endtask
+
+  // R9: single and paired evictions with fill hits on either slot of a word
+  task automatic test_victim();
+    int groups[$];
+    int victims[$];
+    int victim_hits;
+    int fills;
+    int fills_slice[SLICES];
+    bit known;
+    int qpn;
+    bit again;
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+    for (int g = 0; g < 10; g++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        groups.push_back(qpn_at(g % 4, 40 + g, tag));
+        push_sack(style_sack(groups[$], STYLE_GAP, tag));
+      end
+    end
+    wait_quiet();
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_FILL_COUNT, 300);
+    config_capture(int'(CFG_TARGET_TOP), TOP_REG_VICTIM_HIT_COUNT, 301);
+    for (int s = 0; s < SLICES; s++) begin
+      config_capture(s, SLICE_REG_EVICT_COUNT, 310 + s);
+      fills_slice[s] = 0;
+    end
+    config_wait();
+    write_latency = 300;
+    victim_hits = 0;
+    fills = 0;
+    known = 1'b1;
+    evicted_qpns.delete();
+    evicted_cycle.delete();
+
+    $display("cycle %0d: single eviction and its refill", cycle);
+    newcomers('{0 * 256 + 40}, 4, victims, fills, fills_slice);
+    refill(victims[0], victim_hits, fills, known, fills_slice);
+
+    $display("cycle %0d: paired evictions, refill of both slots", cycle);
+    newcomers('{1 * 256 + 41, 2 * 256 + 42}, 4, victims, fills, fills_slice);
+    refill(victims[0], victim_hits, fills, known, fills_slice);
+    refill(victims[1], victim_hits, fills, known, fills_slice);
+
+    $display("cycle %0d: paired evictions, refill of the first slot", cycle);
+    newcomers('{3 * 256 + 43, 0 * 256 + 44}, 4, victims, fills, fills_slice);
+    refill(victims[0], victim_hits, fills, known, fills_slice);
+
+    $display("cycle %0d: paired evictions, refill of the second slot", cycle);
+    newcomers('{1 * 256 + 45, 2 * 256 + 46}, 4, victims, fills, fills_slice);
+    refill(victims[1], victim_hits, fills, known, fills_slice);
+
+    $display("cycle %0d: a refilled line evicted again while its first slot waits", cycle);
+    newcomers('{3 * 256 + 47}, 4, victims, fills, fills_slice);
+    qpn = victims[0];
+    refill(qpn, victim_hits, fills, known, fills_slice);
+    again = 1'b0;
+    for (int tag = 5; tag < 9 && !again; tag++) begin
+      newcomers('{3 * 256 + 47}, tag, victims, fills, fills_slice);
+      again = victims[0] == qpn;
+    end
+    if (again) begin
+      refill(qpn, victim_hits, fills, known, fills_slice);
+    end else begin
+      $display("cycle %0d: note: qpn %0d was not evicted a second time", cycle, qpn);
+    end
+
+    wait_quiet(100, 60000);
+    config_expect(int'(CFG_TARGET_TOP), TOP_REG_FILL_COUNT, captured[300] + 32'(fills));
+    config_expect(int'(CFG_TARGET_TOP), TOP_REG_VICTIM_HIT_COUNT, captured[301] + 32'(victim_hits), known ? 32'hFFFF_FFFF : 32'h0);
+    for (int s = 0; s < SLICES; s++) begin
+      config_expect(s, SLICE_REG_EVICT_COUNT, captured[310 + s] + 32'(fills_slice[s]));
+    end
+    config_wait();
+    $display("cycle %0d: %0d fills, %0d from the victim buffer", cycle, fills, victim_hits);
+    write_latency = 6;
+    flush(groups);
+    audit();
+  endtask
+
+  // Wait for a handshake on any AXI channel
+  task automatic axi_event();
+    int guard;
+    guard = 0;
+    while (axi_activity_cycle != cycle && guard < 3000) begin
+      cycles(1);
+      guard++;
+    end
+  endtask
+
+  // R6 and the reset cases: each reset alone and both together, mid-traffic, at each clock phase
+  task automatic test_resets();
+    longint released;
+    int offset;
+    start_run(8, 8);
+    offset = 4 * (seed % 2);
+    model.exact_holes = 1'b0;
+    audit_axi_counts = 1'b0;
+    read_latency = 10;
+    read_jitter = 10;
+    write_latency = 10;
+    write_jitter = 10;
+    ar_ready_percent = 80;
+    aw_ready_percent = 80;
+    w_ready_percent = 80;
+    range_qpns(sack_qpns, 0, 512);
+    range_qpns(notice_qpns, 0, 512);
+    fresh_percent = 15;
+    keep_clean = 1'b1;
+    sack_traffic = 1'b1;
+    notice_traffic = 1'b1;
+    cycles(600);
+    for (int k = offset; k < offset + 4; k++) begin
+      axi_event();
+      cycles(k);
+      $display("cycle %0d: core reset alone, %0d cycles after an AXI transfer", cycle, k);
+      reset_core(8);
+      cycles(500);
+    end
+    for (int k = offset; k < offset + 4; k++) begin
+      axi_event();
+      cycles(k);
+      $display("cycle %0d: fabric reset alone, %0d cycles after an AXI transfer", cycle, k);
+      reset_fabric(8);
+      cycles(300);
+    end
+    for (int k = offset; k < offset + 4; k++) begin
+      axi_event();
+      cycles(k);
+      $display("cycle %0d: both resets, %0d cycles after an AXI transfer", cycle, k);
+      reset_both(8, 8);
+      cycles(500);
+    end
+    $display("cycle %0d: longer resets", cycle);
+    reset_core(21);
+    cycles(500);
+    reset_fabric(13);
+    cycles(300);
+
+    $display("cycle %0d: configuration access in the first cycle after a core reset", cycle);
+    traffic_off();
+    wait_quiet();
+    reset_core(8);
+    config_read(int'(CFG_TARGET_TOP), TOP_REG_INFO);
+    config_read(int'(CFG_TARGET_TOP), TOP_REG_SWEEP_INTERVAL);
+    released = cycle;
+    config_wait();
+    if (cycle - released > 60) begin
+      model.error($sformatf("top register read took %0d cycles after core reset", cycle - released));
+    end
+    config_expect(1, SLICE_REG_STATUS, {16'd0, 4'(HOLE_CREDITS), 7'd0, 4'd0, 1'b1});
+    config_wait();
+    $display("cycle %0d: notices and SACKs in the first cycle after a core reset", cycle);
+    sack_traffic = 1'b1;
+    notice_traffic = 1'b1;
+    reset_core(8);
+    cycles(800);
+    traffic_off();
+    wait_quiet();
+    drain_holes();
+    audit();
+  endtask
+
+  // Configuration of every register, and traffic with back-pressure on every channel
+  task automatic test_config();
+    logic [11:0] top_addresses[$];
+    logic [11:0] slice_addresses[$];
+    logic [31:0] value;
+    int qpns[$];
+    start_run();
+    top_addresses = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028, 12'h800, 12'hFFC};
+    slice_addresses = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h400, 12'hFFC};
+
+    $display("cycle %0d: reset values", cycle);
+    foreach (top_addresses[i]) begin
+      if (top_addresses[i] == TOP_REG_STATUS || top_addresses[i] == TOP_REG_FILL_COUNT
+          || top_addresses[i] == TOP_REG_VICTIM_HIT_COUNT || top_addresses[i] == TOP_REG_WRITEBACK_COUNT) begin
+        config_expect(int'(CFG_TARGET_TOP), top_addresses[i], 0);
+      end else begin
+        config_read(int'(CFG_TARGET_TOP), top_addresses[i]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (slice_addresses[i]) begin
+        if (slice_addresses[i] == SLICE_REG_STATUS) begin
+          config_expect(s, slice_addresses[i], {16'd0, 4'(HOLE_CREDITS), 7'd0, 4'd0, 1'b1});
+        end else if (slice_addresses[i] >= SLICE_REG_HIT_COUNT && slice_addresses[i] <= SLICE_REG_EVICT_COUNT) begin
+          config_expect(s, slice_addresses[i], 0);
+        end else begin
+          config_read(s, slice_addresses[i]);
+        end
+      end
+    end
+    for (int target = 5; target < 8; target++) begin
+      config_read(target, 12'h000);
+      config_read(target, 12'h004);
+    end
+    config_wait();
+
+    $display("cycle %0d: writes and read-back of every register", cycle);
+    for (int round = 0; round < 3; round++) begin
+      foreach (top_addresses[i]) begin
+        value = random32();
+        config_write(int'(CFG_TARGET_TOP), top_addresses[i], value);
+        if (top_addresses[i] == TOP_REG_STATUS || top_addresses[i] == TOP_REG_FILL_COUNT
+            || top_addresses[i] == TOP_REG_VICTIM_HIT_COUNT || top_addresses[i] == TOP_REG_WRITEBACK_COUNT) begin
+          config_expect(int'(CFG_TARGET_TOP), top_addresses[i], 0);
+        end else begin
+          config_read(int'(CFG_TARGET_TOP), top_addresses[i]);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (slice_addresses[i]) begin
+          config_write(s, slice_addresses[i], random32());
+          if (slice_addresses[i] == SLICE_REG_STATUS) begin
+            config_expect(s, slice_addresses[i], {16'd0, 4'(HOLE_CREDITS), 7'd0, 4'd0, 1'b1});
+          end else if (slice_addresses[i] >= SLICE_REG_HIT_COUNT && slice_addresses[i] <= SLICE_REG_EVICT_COUNT) begin
+            config_expect(s, slice_addresses[i], 0);
+          end else begin
+            config_read(s, slice_addresses[i]);
+          end
+        end
+      end
+      for (int target = 5; target < 8; target++) begin
+        config_write(target, 12'h004, random32());
+        config_read(target, 12'h004);
+      end
+      config_wait();
+    end
+
+    // settle the registers for traffic, with context memory away from address zero
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_SWEEP_INTERVAL, 64);
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CTX_BASE_LO, 32'h0012_345F);
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CTX_BASE_HI, 32'h0000_017F);
+    for (int s = 0; s < SLICES; s++) begin
+      config_write(s, SLICE_REG_CONTROL, 1);
+    end
+    config_read(int'(CFG_TARGET_TOP), TOP_REG_CTX_BASE_LO);
+    config_read(int'(CFG_TARGET_TOP), TOP_REG_CTX_BASE_HI);
+    config_wait();
+
+    $display("cycle %0d: counters over five misses, one eviction and three hits", cycle);
+    for (int tag = 0; tag < 5; tag++) begin
+      push_sack(style_sack(qpn_at(0, 7, tag), STYLE_GAP, tag));
+      wait_quiet();
+    end
+    for (int i = 0; i < 3; i++) begin
+      push_sack(style_sack(qpn_at(0, 7, 4), STYLE_GAP, 8));
+      wait_quiet();
+    end
+    config_capture(0, SLICE_REG_HIT_COUNT, 400);
+    config_expect(0, SLICE_REG_MISS_COUNT, 5);
+    config_expect(0, SLICE_REG_EVICT_COUNT, 1);
+    config_expect(0, SLICE_REG_HOLE_COUNT, 32'(model.holes_slice[0]));
+    config_expect(1, SLICE_REG_MISS_COUNT, 0);
+    config_expect(int'(CFG_TARGET_TOP), TOP_REG_FILL_COUNT, 5);
+    config_expect(int'(CFG_TARGET_TOP), TOP_REG_VICTIM_HIT_COUNT, 0);
+    config_expect(int'(CFG_TARGET_TOP), TOP_REG_WRITEBACK_COUNT, 1);
+    config_wait();
+    if (captured[400] != 3 && captured[400] != 8) begin
+      model.error($sformatf("slice 0 HIT_COUNT %0d after three hits and five replays", captured[400]));
+    end
+
+    $display("cycle %0d: traffic with back-pressure on every channel", cycle);
+    model.exact_holes = 1'b0;
+    ar_ready_percent = 50;
+    aw_ready_percent = 50;
+    w_ready_percent = 50;
+    read_latency = 4;
+    read_jitter = 30;
+    write_latency = 4;
+    write_jitter = 30;
+    rtx_ready_percent = 60;
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_SWEEP_INTERVAL, 5);
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 1);
+    range_qpns(qpns, 0, 256);
+    warm(qpns);
+    sack_qpns = qpns;
+    notice_qpns = qpns;
+    fresh_percent = 10;
+    keep_clean = 1'b1;
+    sack_traffic = 1'b1;
+    notice_traffic = 1'b1;
+    for (int part = 0; part < 8; part++) begin
+      cycles(200);
+      config_read(int'(CFG_TARGET_TOP), TOP_REG_INFO);
+      config_read(int'(CFG_TARGET_TOP), TOP_REG_SWEEP_INTERVAL);
+      config_read(int'(CFG_TARGET_TOP), TOP_REG_CTX_BASE_LO);
+      config_read(part % 4, SLICE_REG_INFO);
+      config_read(part % 4, SLICE_REG_CONTROL);
+      push_sack({2'd3, 86'(random32())});
+      notice_queue.push_back({2'd3, 46'(random32())});
+      $display("cycle %0d: %0d SACKs, %0d notices, %0d holes, %0d reads, %0d writes", cycle, sack_accepted, notices_sent, holes_seen, reads_done, writes_done);
+    end
+
+    $display("cycle %0d: posting disabled on slice 2", cycle);
+    rtx_ready_percent = 100;
+    config_write(2, SLICE_REG_CONTROL, 0);
+    cycles(800);
+    config_read(2, SLICE_REG_CONTROL);
+    config_write(2, SLICE_REG_CONTROL, 1);
+    cycles(400);
+
+    $display("cycle %0d: error responses on AXI", cycle);
+    rtx_ready_percent = 60;
+    error_percent = 5;
+    cycles(400);
+    error_percent = 0;
+    traffic_off();
+    wait_quiet();
+    drain_holes();
+    audit();
+  endtask
+
+  // Newcomers into many full sets at once, outside the listed runs (+sets=N +count=M)
+  task automatic test_fill_burst();
+    int qpns[$];
+    int count;
+    int sets;
+    count = 4;
+    sets = 8;
+    void'($value$plusargs("count=%d", count));
+    void'($value$plusargs("sets=%d", sets));
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+    for (int d = 0; d < sets; d++) begin
+      for (int tag = 0; tag < 4; tag++) begin
+        qpns.push_back(qpn_at(d % 4, 20 + d, tag));
+      end
+    end
+    foreach (qpns[i]) push_sack(style_sack(qpns[i], STYLE_GAP, 1));
+    wait_quiet();
+    trace_from = cycle;
+    for (int d = 0; d < sets; d++) begin
+      for (int tag = 60; tag < 60 + count; tag++) begin
+        push_sack(style_sack(qpn_at(d % 4, 20 + d, tag), STYLE_KICK, 0));
+      end
+    end
+    wait_quiet(100, 3000);
+  endtask
+
+  // Review cases: multi-packet hole, forwarding beyond the window, MSHR wait, notice credits, way spreading
+  task automatic test_review();
+    int light[$];
+    int used[$];
+    int single[$];
+    int styles[$];
+    int qpn;
+    int waiting;
+    psn_t base;
+    line_t line;
+    int advance;
+    longint sack_start;
+    real rate;
+    logic [SACK_W-1:0] record;
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+
+    $display("cycle %0d: lightly filled sets, SACKs to slice 0 alone", cycle);
+    for (int s = 0; s < 256; s++) begin
+      light.push_back(qpn_at(0, s, 0));
+    end
+    warm(light);
+    sack_qpns = light;
+    sack_cursor = 0;
+    set_weights(0, 0, 60, 40, 0);
+    keep_clean = 1'b1;
+    sack_traffic = 1'b1;
+    cycles(100);
+    sack_start = sack_accepted;
+    cycles(1000);
+    rate = real'(sack_accepted - sack_start) / 1000.0;
+    $display("cycle %0d: slice 0 took %0.3f updates per cycle over 256 sets of one line", cycle, rate);
+    if (rate < 0.75) begin
+      model.error($sformatf("slice 0 update rate %0.3f on lightly filled sets", rate));
+    end
+    traffic_off();
+    wait_quiet();
+
+    $display("cycle %0d: multi-packet hole, then its first packet", cycle);
+    for (int c = 0; c < SLICES; c++) begin
+      qpn = qpn_at(c, 3, 1);
+      used.push_back(qpn);
+      push_sack(style_sack(qpn, STYLE_KICK, 0));
+      wait_quiet(20);
+      base = clean_base(qpn);
+      push_sack(sack_record(qpn, 1, base, base + 5, 1));
+      wait_quiet(20);
+      push_sack(sack_record(qpn, 2, base + 1, '0, 0));
+      push_sack(sack_record(qpn, 3, base + 2, base + 3, 1));
+      wait_quiet(20);
+      base = clean_base(qpn);
+      push_sack(sack_record(qpn, 4, base, base + 6, 2));
+      push_sack(sack_record(qpn, 5, base + 1, '0, 0));
+      push_sack(sack_record(qpn, 6, base + 2, base + 4, 1));
+      push_sack(sack_record(qpn, 7, base + 9, '0, 0));
+      wait_quiet(20);
+    end
+
+    $display("cycle %0d: same-line forwarding with ranges beyond the window", cycle);
+    for (int round = 0; round < 120; round++) begin
+      qpn = used[round % 4];
+      line = model.peek(qpn);
+      base = line.base;
+      advance = random_range(0, WINDOW - 1);
+      record = sack_record(qpn, 1, base + psn_t'(advance), base + psn_t'(advance + random_range(0, 10)), random_range(0, 3));
+      push_sack(record);
+      line = line_after(line, record);
+      base = line.base;
+      record = sack_record(qpn, 2, base + psn_t'(random_range(0, 20)), base + psn_t'(random_range(40, 120)), random_range(1, 5));
+      push_sack(record);
+      line = line_after(line, record);
+      if (round % 2 == 0) begin
+        base = line.base;
+        push_sack(sack_record(qpn, 3, base, base + psn_t'(random_range(WINDOW - 10, WINDOW + 20)), random_range(1, 8)));
+      end
+      if (round % 8 == 7) begin
+        wait_quiet(10);
+      end
+    end
+    wait_quiet();
+
+    $display("cycle %0d: PSN wrap after a QP open", cycle);
+    qpn = qpn_at(1, 50, 2);
+    used.push_back(qpn);
+    single.push_back(qpn);
+    warm(single);
+    push_notice(int'(NOTICE_KIND_OPEN), qpn, 24'hFFFFB0, 0);
+    wait_quiet(100);
+    styles = '{STYLE_GAP, STYLE_FILL, STYLE_ADVANCE, STYLE_ADVANCE, STYLE_KICK};
+    for (int round = 0; round < 30; round++) begin
+      burst(qpn, random_range(1, 3), styles);
+      wait_quiet(10);
+    end
+    if (psn_diff(model.peek(qpn).base, 24'hFFFFB0) < 80) begin
+      $display("cycle %0d: note: base moved %0d past the open", cycle, psn_diff(model.peek(qpn).base, 24'hFFFFB0));
+    end
+
+    $display("cycle %0d: two misses of one QP waiting for an MSHR", cycle);
+    read_latency = 250;
+    for (int s = 0; s < 10; s++) begin
+      push_sack(style_sack(qpn_at(0, 100 + s, 20), STYLE_GAP, 1));
+      used.push_back(qpn_at(0, 100 + s, 20));
+    end
+    waiting = qpn_at(0, 120, 21);
+    used.push_back(waiting);
+    burst(waiting, 2, '{STYLE_GAP});
+    push_sack(style_sack(qpn_at(0, 121, 21), STYLE_GAP, 2));
+    used.push_back(qpn_at(0, 121, 21));
+    wait_quiet(64, 60000);
+    if (!ar_count.exists(waiting) || ar_count[waiting] != 1) begin
+      model.error($sformatf("qpn %0d waiting for an MSHR was read %0d times", waiting, ar_count.exists(waiting) ? ar_count[waiting] : 0));
+    end
+    read_latency = 6;
+    drain_holes();
+    flush(used);
+    audit();
+
+    $display("cycle %0d: notice credits across a core reset", cycle);
+    for (int i = 0; i < 5; i++) begin
+      push_notice(int'(NOTICE_KIND_RETRANSMIT), used[i], 0, 0);
+    end
+    while (notice_queue.size() > 0) begin
+      cycles(1);
+    end
+    cycles(2);
+    reset_core(8);
+    cycles(700);
+    if (credits != NOTICE_DEPTH || credits_granted != NOTICE_DEPTH) begin
+      model.error($sformatf("after core reset the scheduler holds %0d credits from %0d grants, expected %0d", credits, credits_granted, NOTICE_DEPTH));
+    end
+    for (int i = 0; i < 40; i++) begin
+      push_notice(int'(NOTICE_KIND_SEND), used[i % 4], model.peek(used[i % 4]).base + psn_t'(i / 4), 0);
+    end
+    foreach (used[i]) begin
+      push_sack(style_sack(used[i], STYLE_GAP, 1));
+    end
+    wait_quiet();
+    drain_holes();
+    flush(used);
+    audit();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    int failures;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_from));
+    model = new();
+    random_seed(seed);
+    sack_traffic = 1'b0;
+    notice_traffic = 1'b0;
+    keep_clean = 1'b1;
+    hot_percent = 0;
+    fresh_percent = 0;
+    fresh_next = 16384;
+    fresh_sets = 0;
+    send_percent = 70;
+    set_weights(25, 20, 45, 5, 5);
+    rtx_ready_percent = 100;
+    rtx_stall_until = 0;
+    read_latency = 6;
+    read_jitter = 0;
+    write_latency = 6;
+    write_jitter = 0;
+    ar_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    error_percent = 0;
+    reorder = 1'b1;
+    void'($value$plusargs("reorder=%d", reorder));
+    axi_error_sent = 1'b0;
+    reads_done = 0;
+    reloads = 0;
+    writes_done = 0;
+    reads_open = 0;
+    writes_open = 0;
+    sack_cursor = 0;
+    notice_cursor = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      post_off_cycle[s] = 0;
+      writes_slice[s] = 0;
+    end
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+
+    failures = self_test();
+    if (failures != 0) begin
+      model.error($sformatf("model self-test: %0d cases failed", failures));
+    end else begin
+      $display("model self-test passed");
+    end
+
+    case (test_name)
+      "model": begin
+      end
+      "workload": test_workload();
+      "latency": test_latency();
+      "eviction": test_eviction();
+      "ordering": test_ordering();
+      "rtx_stall": test_rtx_stall();
+      "cold_miss": test_cold_miss();
+      "victim": test_victim();
+      "resets": test_resets();
+      "config": test_config();
+      "review": test_review();
+      "fill_burst": test_fill_burst();
+      default: model.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (test_name != "model") begin
+      traffic_off();
+      wait_quiet(100);
+      if (model.expected_open != 0) begin
+        model.error($sformatf("%0d predicted holes never appeared", model.expected_open));
+        model.report_expected(10);
+      end
+      model.check_written();
+    end
+    $display("cycle %0d: %0d SACKs, %0d notices, %0d holes, %0d responses, %0d AXI reads (%0d of lines written before), %0d AXI writes, %0d write-backs checked",
+             cycle, sack_accepted, notices_sent, holes_seen, responses_seen, reads_done, reloads, writes_done, model.writeback_checked);
+    if (model.errors != 0) begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
