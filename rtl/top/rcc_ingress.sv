@@ -33,6 +33,7 @@ module rcc_ingress
   logic [SACK_W-1:8] spare_data;
   logic main_take;
   logic accept;
+  logic ready_register;
   logic main_load;
   logic spare_valid_next;
 
@@ -61,7 +62,9 @@ module rcc_ingress
   logic [3:0] credit_count [SLICES];
   logic [SLICES-1:0] send;
 
-  // skid buffer at the pins
+  // skid buffer at the pins; ready falls in the first cycle of reset, a
+  // cycle before its own register would, so no record enters a logic in reset
+  assign sack_ready = ready_register & ~rst;
   assign accept = sack_valid & sack_ready;
   assign main_take = main_valid & decode_free;
   assign main_load = (main_take | ~main_valid) & (spare_valid | accept);
@@ -79,13 +82,13 @@ module rcc_ingress
     if (rst) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-      sack_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       if (main_take || !main_valid) begin
         main_valid <= spare_valid | accept;
       end
       spare_valid <= spare_valid_next;
-      sack_ready <= ~spare_valid_next;
+      ready_register <= ~spare_valid_next;
     end
   end
 
