@@ -7,10 +7,15 @@ cases through it: area and pin counts against the floorplan, timing budgets,
 clock and power plans and the design's own hazards. Each finding below was
 shown with a failing case, and each was fixed in the architecture before the
 specification was written. A second review of the corrected architecture,
-before the RTL, found C1 to C6, which were fixed in the specification.
+before the RTL, found C1 to C6, which were fixed in the specification before
+the RTL was written. The protocol models then found M1 to M6, which the
+specification and the RTL now cover.
 
-Testbench runs are named as ``+test=NAME``. The Murphi models run with
-``make model``.
+Testbench runs are named by their plusargs (``+test=NAME``). The Murphi
+models run with ``make model``, and ``make model-broken`` checks that each
+of their rules gives a counterexample when it is removed. ``make xprop`` is a
+four-state Icarus simulation of the top that checks every control output for
+unknown values in every cycle after reset.
 
 
 Architecture review
@@ -33,28 +38,30 @@ Architecture review
        and read stale context.
      - serious
      - An eviction clears its valid bit from S1 on, and a request that meets
-       an eviction of its own line in S1 to S4 becomes a miss. Fill requests
-       and evictions leave the slice in order on one memreq port.
-     - ``r1_evict`` (SACK 0 to 6 cycles behind a sweep or replacement
-       eviction), pipeline and message models
+       an eviction of its own line in S1 to S4 becomes a miss. A fill request
+       reaches memreq behind every eviction ahead of it in the pipeline (see
+       M4).
+     - ``+test=eviction`` (SACKs 0 to 47 cycles behind a replacement
+       eviction and around sweep evictions, then flush and reload),
+       ``make model``
    * - R2
      - PSN 100 is lost. Its retransmission notice cleared the posted flag, so
        each of the next 40 SACKs posted hole 100 again.
      - serious
      - A retransmission notice changes nothing. A lost retransmission is left
-       to the sender's retransmission timer (Integration Notes, *TX
-       scheduler*).
-     - ``r2_storm`` (one lost PSN, 40 later SACKs and a retransmission notice,
-       exactly one request)
+       to the sender's retransmission timer (Realgar-RCC Integration Notes,
+       section *TX scheduler*).
+     - ``+test=ordering`` (one lost PSN, 40 later SACKs and a retransmission
+       notice, as hits and as replays, exactly one request)
    * - R3
      - Three updates of one line in consecutive cycles with base 100 missing.
        The second and third take the line from the S2 register, which still
        carries the value before the first post, and post 100 again.
      - serious
-     - S4 takes ``posted_end`` from the same line's posts in the two previous
-       cycles.
-     - ``r3_back_to_back`` (two and three updates, as hits and as replays),
-       pipeline model
+     - S4 takes ``posted_end`` from the same line's write-backs in the two
+       previous cycles.
+     - ``+test=ordering`` (two and three updates, as hits and as replays),
+       ``make model``
    * - R4
      - ``rtx_ready`` stays low for a few hundred cycles. A queue SRAM fills, S4
        cannot stall, and a hole is marked posted but lost, so its QP stops.
@@ -62,8 +69,9 @@ Architecture review
      - serious
      - Hole credits per slice. A hole without a credit is not posted and stays
        unmarked. Staging at the write port (made deeper by C3).
-     - ``r4_rtx_backpressure`` (``rtx_ready`` low for 1,000 cycles, slices 0 and 1
-       posting together, every hole exactly once, notices keep flowing)
+     - ``+test=rtx_stall`` (``rtx_ready`` low for 1,000 cycles, slices 0 and
+       1 posting together, every hole exactly once, SACKs and notices keep
+       flowing)
    * - R5
      - From a cold cache the 8 MSHRs are taken within about 16 cycles while
        the top still holds credits. A miss without an MSHR either waits
@@ -71,9 +79,10 @@ Architecture review
      - serious
      - A miss without an MSHR waits in the miss queue as unfilled. A miss
        never stalls S1, S0 serves fills and replays first, and credits return
-       only while 21 miss-queue entries are free.
-     - ``r5_cold_miss`` (all misses, slow AXI4 reads, one hot QP, watchdog),
-       pipeline model
+       only while the miss queue and the chain slots hold the reserve
+       (Realgar-RCC Specification, section *Credits*).
+     - ``+test=cold_miss`` (all misses, slow AXI4 reads, one hot QP,
+       watchdog), ``make model``
    * - R6
      - After power-up, scan or a core reset in mid-traffic, the tag SRAM holds
        random valid bits. The first SACK hits a garbage line and ``rtx_valid``
@@ -81,25 +90,26 @@ Architecture review
      - serious
      - The slice clears its 256 tag words after core reset before its first
        credits. A core reset must follow scan test.
-     - ``r6_core_reset``, ``resets``, four-state simulation after reset, gate
-       simulation from random starts
+     - ``+test=resets +seed=3`` and ``+seed=4`` (every flop starts at a random
+       value), ``make xprop``
    * - R7
      - At SRAM A a 12 um south strip leaves about 262 M4 and M6 tracks
        against at least 268 crossing wires.
      - serious
      - Fills and evictions cross the top as two 64-bit beats, the evictions
-       on one merged stream, and the south strip is 16 um (Specification,
-       *Strip capacity*).
-     - the top's global route run
+       on one merged stream, and the south strip is 16 um (Realgar-RCC
+       Specification, section *Strip capacity*).
+     - the top's global route, not run yet, so this case is still open
    * - R8
      - A 138 by 92 um slice leaves 6,142 um2 beside its macros, and 46% of
-       that is 2,825 um2. The 5,400 flops that the architecture names take 1,960 um2,
-       which leaves 0.052 um2 for each other cell, less than any two-input
-       gate.
+       that is 2,825 um2. The 5,400 flops that the architecture names take
+       1,960 um2, which leaves 0.052 um2 for each other cell, less than any
+       two-input gate.
      - serious
-     - The slice is 153 by 92 um and the die about 702 by 117 um, both
-       re-derived from the first synthesis.
-     - the first synthesis, the utilization check of the placed slice
+     - The slice and die outlines are derived from the synthesized cell area
+       (Realgar-RCC Specification, sections *Size* and *Floorplan*).
+     - ``runs/synthesis_1.rst``, ``runs/window_sizing.rst``, the utilization
+       check of ``runs/slice_placement_3.rst``
    * - R9
      - Two evicted lines share a victim word, but the macro has no write mask.
        Writing the second line overwrites the first, or needs a read first,
@@ -108,15 +118,16 @@ Architecture review
      - A pairing register writes each word whole, reads it once for both W
        beats and frees it when both write responses are back. A lone line is
        written with an empty partner after 16 cycles.
-     - ``r9_victim`` (single and paired evictions, fills hitting either slot),
-       message model, write-back rate of ``workload``
+     - ``+test=victim`` (single and paired evictions, fills hitting either
+       slot), ``make model``
 
 
 Specification review
 ====================
 
-Each case was fixed in the specification before the RTL was written, and each
-has a directed case in ``review_cases``.
+Each case was fixed in the specification before the RTL was written. The run
+named for each sends the failing case to the RTL and checks every update and
+hole against the testbench's reference.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +146,7 @@ has a directed case in ``review_cases``.
      - serious
      - The flag became the 7-bit ``posted_end`` offset, which the advance
        reduces. Only missing PSNs at or beyond it are posted.
-     - ``review_cases``, ``r2_storm``
+     - ``+test=review`` (multi-packet hole, then its first packet)
    * - C2
      - The S2 register holds a line with base 100. The update in S2 moves the
        base to 150, and the next update's SACK range reaches 195. Merged
@@ -143,7 +154,7 @@ has a directed case in ``review_cases``.
        so they are requested again later.
      - serious
      - S2 holds such an update one cycle and merges it with the advanced line.
-     - ``review_cases``, pipeline model
+     - ``+test=review`` (same-line forwarding with ranges beyond the window)
    * - C3
      - Slices 0 and 1 post into SRAM A in every cycle. The two-entry staging
        buffer fills after two cycles while the slices still hold credits, and
@@ -151,7 +162,7 @@ has a directed case in ``review_cases``.
      - serious
      - A staging FIFO for each slice, as deep as its 4 hole credits. A credit
        returns only when an entry moves into the SRAM or the bypass.
-     - ``review_cases``, ``r4_rtx_backpressure``
+     - ``+test=rtx_stall``
    * - C4
      - Two misses of QP A both wait for an MSHR, and each starts a fill when
        one frees. The first fill is installed and updated, then the second
@@ -159,7 +170,8 @@ has a directed case in ``review_cases``.
      - serious
      - One chain per QP in the miss queue, so one fill per QP. Later requests
        join the chain.
-     - ``review_cases``, ``r5_cold_miss``, pipeline model
+     - ``+test=review`` (two misses of one QP waiting for an MSHR, exactly one
+       read)
    * - C5
      - The TX scheduler holds 5 credits when a core reset empties the notice
        queue. After the reset it has 5 plus whatever the block grants, and
@@ -168,7 +180,7 @@ has a directed case in ``review_cases``.
      - The scheduler clears its credits when ``core_rst_n`` falls and sends
        nothing until a new credit. After reset the block grants exactly 16.
        Notices during reset are dropped.
-     - ``review_cases``, ``r6_core_reset``, ``resets``
+     - ``+test=review`` (notice credits across a core reset)
    * - C6
      - After reset the invalid-way search starts at way 0, so a lightly
        filled slice keeps every line in W0. Each pair of consecutive updates
@@ -176,4 +188,66 @@ has a directed case in ``review_cases``.
      - moderate
      - The search starts at way ``set[1:0]``, so consecutive sets fill
        different way SRAMs.
-     - ``review_cases``, throughput of ``workload``
+     - ``+test=review`` (256 sets of one line in slice 0, at least 0.75
+       updates a cycle)
+
+
+Protocol model findings
+=======================
+
+The Murphi models found these cases in the rules as first specified. Each
+fix is a rule of the Realgar-RCC Specification. ``make model-broken`` shows
+the counterexample of each of M1 to M5 again by changing one rule in a
+model. M6 has no such switch. Where the RTL meets a rule by other means than the
+model, the Realgar-RCC Specification, section *Protocol models*, says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 33 25
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - QP A has an older slot A1, returned once, and a newer slot A2. A2 is
+       written back and its word freed while A1's word still waits for its
+       partner. The next fill of A finds only A1 and installs a stale line.
+     - Only the newest slot of a QP is returned (section *Top level*).
+     - ``make model``, ``+test=victim``
+   * - M2
+     - Two slots of QP A are written back. AXI4 does not order writes with
+       different ids, so memory completes the newer first and keeps the
+       older.
+     - A word whose QP had an older slot returned is written back only while
+       no other write is outstanding (section *Top level*).
+     - ``make model``, ``+test=victim``
+   * - M3
+     - A lone dirty line waits in the pairing register, and a fill request
+       for it arrives within 16 cycles. It misses the buffer and reads the old
+       line from memory.
+     - Slots are searched from the cycle their eviction is taken, including
+       the pairing register (section *Top level*).
+     - ``make model``, ``+test=eviction``
+   * - M4
+     - A SACK meets the sweep eviction of its line. Its fill request, sent
+       when the miss is found in S1, overtakes the eviction, reads the old
+       line, and the eviction is then dropped as clean.
+     - Evictions leave S2 ahead of any waiting fill request (section *Slice
+       pipeline*).
+     - ``make model``, ``+test=eviction``
+   * - M5
+     - A SACK range reaches beyond the old base plus WINDOW while the ack
+       moves the base. A pipeline that merges only the old window drops the
+       PSN and later requests it again.
+     - S3 merges the part of the range beyond the old window after the shift
+       (section *Slice pipeline*).
+     - ``+test=review``, ``+test=ordering`` (ranges that end beyond the
+       window)
+   * - M6
+     - A line with base 0 receives a SACK with ack 200. The leading ones
+       alone move the base to WINDOW, not to 200.
+     - S3 never leaves ``base_psn`` below ``ack_psn`` (section *Slice
+       pipeline*).
+     - ``+test=ordering`` and ``+test=workload`` (acks 100 to 300 beyond the
+       base)

@@ -12,14 +12,15 @@ and timing in the Realgar-RCC Specification.
 Placement and pins
 ==================
 
-The block is a rectangle of about 702 by 117 um. The first synthesis confirms
-the outline (Specification, section *Floorplan*). You place it so that its
-pins face their neighbours:
+The block is a rectangle of about 6 to 1, whose size and pin positions are
+given in the Realgar-RCC Specification, section *Floorplan*. You place it so
+that its pins face their neighbours:
 
 =====  ==================================================================
 Edge   Pins
 =====  ==================================================================
-North  ``sack_valid``, ``sack_ready``, ``sack_data``, centred at x about 372 um
+North  ``sack_valid``, ``sack_ready``, ``sack_data``, centred over the channel
+       between slices 1 and 2
 South  ``notice_valid``, ``notice_data``, ``notice_credit`` left of centre,
        ``core_clk`` and ``core_rst_n`` at the centre,
        ``rtx_valid``, ``rtx_ready``, ``rtx_data`` right of centre
@@ -143,8 +144,8 @@ The AXI4 master uses single-beat 16-byte INCR bursts, 8-bit ids, a 40-bit
 address and a 128-bit data bus, at up to one read and one write per fabric
 cycle (7.2 GB/s each way). The interconnect must:
 
-* accept responses out of order across ids, with up to 32 reads and 128 writes
-  outstanding,
+* accept responses out of order across ids, with as many reads and writes
+  outstanding as the Realgar-RCC Interface, section *AXI4 port*, allows,
 * return a write response only when a later read from the block sees the
   written data, because the block issues a read for a QP as soon as its last
   write response is back,
@@ -180,4 +181,4 @@ takes its supply on M6. The static IR drop limit of 3% per rail is divided as
 2% in the top and 1% in each slice, so the chip's own grid adds its drop on
 top of that. The 27 SRAM macros draw 68.5 mW by the figures of the
 Specification, section *Power*. Standard-cell power is estimated from the
-testbench's workload run.
+activity of the testbench run ``+test=workload``.

@@ -28,8 +28,9 @@ Every output of both levels comes from a register. A data output (every
 output except the valids, readies, credit pulses and ``scan_out``) loads only
 with a new transfer. It holds its value while its valid is low and while its
 valid is high without ready, and it is zero after the reset of its domain. This
-holds for the fixed AXI4 fields as well (``axi_awlen``, ``axi_awsize`` and the
-like), which read zero until the first transfer on their channel.
+holds for the fixed AXI4 fields as well (``axi_awlen``, ``axi_awsize``,
+``axi_wstrb``, ``axi_wlast`` and the like), which read zero after a fabric
+reset until the first transfer on their channel.
 
 PSNs are 24-bit and wrap. "a < b" means that the 24-bit difference a - b,
 taken as a signed number, is negative, and "a - b" is that signed difference.
@@ -85,7 +86,10 @@ when the SACK at its head waits for a request credit of its slice, which blocks
 the SACKs behind it, and while a configuration access is in progress. A
 configuration packet holds the port from its acceptance until its response has
 entered the retransmit output, and an access to a slice also waits for that
-slice's tag clear. ``sack_ready`` is low throughout a core reset.
+slice's tag clear. ``sack_ready`` falls when the core reset reaches the logic,
+a few cycles after ``core_rst_n`` falls (Realgar-RCC Specification, section
+*Timing figures*), and stays low until the reset ends. A record accepted in
+between is lost with the rest of the block's state.
 
 Notice port
 -----------
@@ -124,9 +128,9 @@ configuration packet gets exactly one response. While ``rtx_ready`` is low the
 block holds up to 128 holes in each queue SRAM (SRAM A for slices 0 and 1,
 SRAM B for slices 2 and 3) and 4 in each slice's staging FIFO.
 Beyond that, the slices hold their holes unposted in their lines and post them
-on later updates or sweep visits, so no hole is lost. ``rtx_valid`` is low
-throughout a core reset, and a request that was offered when the reset began is
-withdrawn.
+on later updates or sweep visits, so no hole is lost. ``rtx_valid`` falls
+when the core reset reaches the logic and stays low until it ends, and a
+request that was offered then is withdrawn.
 
 AXI4 port
 ---------
@@ -167,14 +171,14 @@ Port                  Dir  Width  Value
 ``axi_rready``        out  1
 ====================  ===  =====  ===========================================
 
-Every burst is a single beat of 16 bytes. The master raises ``axi_wvalid`` for a
-write no earlier than its ``axi_awvalid``, and W beats follow the order of their
-AWs. It issues an AW only while it holds the whole W beat. At most 32 reads
-(one per MSHR) and 128 writes (one per victim slot) are outstanding, and no id
-is used twice while outstanding. A read is issued only for a QP that has no
-victim slot, so no read is outstanding together with a write to the same
-address. A write is issued only after the write response of every earlier
-write to the same address. Responses may come back in any order. A response
+Every burst is a single beat of 16 bytes. The master raises ``axi_awvalid`` and
+``axi_wvalid`` of a write in the same cycle, so W beats follow the order of
+their AWs. At most 4 reads (one per slice) and 128 writes (one per victim
+slot) are outstanding, and no id is used twice while outstanding. A read is
+issued only once every write of the QP's line has its write response, so no
+read is outstanding together with a write to the same address. A write is
+issued only after the write response of every earlier write to the same
+address. Responses may come back in any order. A response
 other than OKAY sets ``TOP_STATUS.axi_error`` and is otherwise treated as OKAY.
 ``axi_rlast`` is not used. The master may hold ``axi_rready`` and ``axi_bready``
 low for back-pressure.
@@ -255,12 +259,12 @@ Context word
 ------------
 
 The window of a QP is one 128-bit word, the same in a line SRAM and in context
-memory at CTX_BASE + qpn x 16. With L = WINDOW (90):
+memory at CTX_BASE + qpn x 16. With L = WINDOW (64):
 
 ===============  ==============  ==============================================
 Field            Bits            Meaning
 ===============  ==============  ==============================================
-zero             [127:L+38]      0 (empty at WINDOW 90)
+zero             [127:L+38]      0 (26 bits at WINDOW 64)
 base_psn         [L+37:L+14]     lowest PSN not yet received
 bitmap           [L+13:14]       bit i set when PSN base_psn + i is received
 high_water       [13:7]          highest PSN sent, plus one, above base_psn,
@@ -320,7 +324,8 @@ Each packet is answered on the retransmit port with its tag, and the block
 serves one at a time. Accesses to the top work from the end of core reset, and
 accesses to a slice after that slice's tag clear. A write to a read-only or
 unlisted address is ignored, and an unlisted address reads 0. Every write is
-answered with data 0. Bits not listed read 0.
+answered with data 0. Bits not listed read 0, in RW registers as well, so a
+read returns only the defined bits of the value written.
 
 Top registers (target 4)
 ------------------------
@@ -332,7 +337,8 @@ Address  Name                 Access  Reset    Fields
                                                [23:16] WINDOW
 0x004    TOP_CONTROL          RW      0x1      [0] sweep_enable
 0x008    SWEEP_INTERVAL       RW      64       [15:0] core cycles between set visits,
-                                               values below 8 act as 8
+                                               values below 8 act as 8 and
+                                               read back as written
 0x00C    CTX_BASE_LO          RW      0        [31:4] context base address bits [31:4]
 0x010    CTX_BASE_HI          RW      0        [7:0] context base address bits [39:32]
 0x014    TOP_STATUS           RO      n/a      [7:0] victim slots in use,
@@ -420,8 +426,10 @@ Where requests meet
        evicted word, as in the next row.
    * - A fill request of a QP that has one or more victim slots, or a line
        still in the pairing register
-     - The fill returns the newest evicted word of the QP and marks its slot
-       returned. Every slot is still written back, in eviction order.
+     - The fill returns the word of the QP's newest slot and marks the slot
+       returned. Once that slot's victim word has been freed, the fill reads
+       context memory, which then holds the newest word. Every slot is still
+       written back, in eviction order.
    * - An install that needs a way while every way has work in flight
      - The install waits in the fill buffer, and the fill credit stays with
        the slice until a way can be evicted.
@@ -490,16 +498,18 @@ While it is active, ``sack_ready``, ``rtx_valid`` and ``notice_credit`` are low,
 notices are dropped, and every slice holds ``core_rst``. Every cached line, the
 miss queues, the retransmit queues, the victim buffer, a configuration access
 in progress and every register are lost, so software re-opens its QPs
-afterwards. The AXI4 master, whose domain is not in reset, completes every
-handshake it has started, including the W beat of an accepted AW. It accepts
-and drops the responses of every transaction outstanding at the reset and
-issues nothing new until they are all in and the core reset has ended.
+afterwards. After the reset, each QP's window comes from context memory at
+its first update. The AXI4 master, whose domain is not in reset, completes
+every handshake it has started, including the W beat of an accepted AW. It
+stops taking new transfers from the core side, accepts and drops the
+responses of every transaction outstanding at the reset, and resumes once
+they are all in and the core reset has ended.
 
 After it ends, ``sack_ready`` rises and the 16 notice credits follow. Top
 registers can be accessed at once. Each slice clears its 256 tag words, one a
-cycle, then pulses ``sack_req_credit`` and ``notice_req_credit`` in 8
-consecutive cycles each, and only then does the top send it SACKs, notices and
-configuration accesses. Records accepted meanwhile wait in the ingress and the
+cycle, then pulses ``sack_req_credit`` and ``notice_req_credit`` together in
+the same 8 consecutive cycles, and only then does the top send it SACKs,
+notices and configuration accesses. Records accepted meanwhile wait in the ingress and the
 notice queue. Both resets must follow scan test, because the flops hold scan
 data, and the core reset also clears the tag SRAM's valid bits.
 
@@ -509,9 +519,9 @@ Fabric reset alone
 While it is active, every AXI4 valid and ready is low and the AXI4 data outputs
 are zero. The core side keeps working. SACKs, notices and hits go on, and
 misses wait for their fills. After it ends, the core side re-issues every read
-that had no R response and every write that had no B response, keeping the
-order of writes to one address. Victim slots stay until their write response,
-so no line is lost.
+that had no R response, lowest id first, and every write that had no B
+response, oldest victim word first, keeping the order of writes to one
+address. Victim slots stay until their write response, so no line is lost.
 
 Both together
 -------------
@@ -577,11 +587,11 @@ Credits
 ==================  ======================  ======================================
 Credit              After reset             Returned
 ==================  ======================  ======================================
-SACK request        8, pulsed after the     one per entry that leaves the SACK
-                    tag clear               input queue, under the miss-queue
+SACK request        8, pulsed after the     one per SACK request that S0 takes,
+                    tag clear               under the miss-queue and chain
                                             reserve
-Notice request      8, pulsed after the     one per entry that leaves the notice
-                    tag clear               input queue, under the same reserve
+Notice request      8, pulsed after the     one per notice request that S0
+                    tag clear               takes, under the same reserve
 Fill                1, held by the top      when the install leaves the fill
                                             buffer
 Sweep               1, held by the top      when the visit is taken
@@ -592,7 +602,7 @@ Memreq              4 beats, held by the    by the top, when the beat leaves the
 ==================  ======================  ======================================
 
 "Held by the top" means that the top's counter starts full at the end of
-reset, and "held by the slice" likewise for the slice. The miss-queue reserve is
+reset, and "held by the slice" likewise for the slice. The reserve is
 derived in the Realgar-RCC Specification, section *Credits*.
 
 Transfers
@@ -602,14 +612,16 @@ A fill is two beats in consecutive cycles, beat 0 with ``fill_last`` 0 and beat
 1 with ``fill_last`` 1, both with the same ``fill_id``. A fill request is one
 memreq beat with kind 0 and ``memreq_last`` 1. An eviction is two memreq beats
 in consecutive cycles with kind 1, ``memreq_last`` 0 and then 1, the same
-``memreq_qpn``, and line[63:0] and then line[127:64]. The slice starts an
-eviction only while it holds two memreq credits. Memreq messages leave in the
-order the slice decided them, so an eviction always precedes a later fill
-request of the same QP. A clean victim sends nothing.
+``memreq_qpn``, and line[63:0] and then line[127:64]. A clean victim sends
+nothing. The slice sends its evictions ahead of any waiting fill request, so a
+fill request never reaches the top before the eviction of its own line. It
+sends a fill request only after the previous fill has left its fill buffer,
+so it has one fill request at the top at a time.
 
 The top sends at most one configuration access to a slice at a time, and the
-slice answers each one with exactly one ``cfg_resp_valid`` pulse within 4
-cycles of ``cfg_valid``.
+slice answers each one with exactly one ``cfg_resp_valid`` pulse, a fixed
+number of cycles after ``cfg_valid`` (Realgar-RCC Specification, section
+*Timing figures*).
 
 Request word
 ------------

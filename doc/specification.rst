@@ -50,7 +50,7 @@ Realgar-RCC Interface, section *Line updates*.
 A request that misses waits in the slice's miss queue while the top fetches
 the line, first from the victim buffer and otherwise from context memory. An
 aging sweep visits one set of every slice at a time and evicts lines that
-have been idle for three visits. Evicted lines that were written since their
+have been idle for three visits. Evicted lines that changed since their
 fill go through the victim buffer to context memory.
 
 
@@ -122,26 +122,46 @@ the slice's hole credits (4), and a credit returns to the slice only when an
 entry moves into its SRAM or into the bypass, so a credited post always finds
 room. Each queue SRAM takes one write a cycle, round robin between its two
 FIFOs. The output takes queue A, queue B and the configuration response in
-round robin, and a hole goes straight to the output register when its queue
-and SRAM are empty.
+round robin. A hole goes straight to the output register only when its
+queue and SRAM are empty and ``rtx_valid`` is low, and otherwise it passes
+through its queue SRAM.
 
 The four slices' fill requests and evictions (memreq) merge in the south
 strip into one westbound stream of 64-bit beats. Each slice's beats enter a
 four-beat buffer under its pins, and the merge takes whole messages, so every
 slice's messages reach the fill engine in the order that the slice sent them
 and no slice waits forever. An eviction goes into the victim buffer. A fill
-request first searches the victim buffer for its QP, including the pairing
-register. A hit returns the newest slot of that QP and marks it returned. A
-miss issues an AXI4 read. A slot is freed only by its write response, so a
-read is issued only for a QP that has no slot and never passes a write to the
-same line. The AXI4 master issues a write to a context word only after the
-write response of any earlier write to that word, because AXI4 does not order
-writes with different ids.
+request searches the victim buffer for its QP. A hit returns the line of the
+QP's newest slot and marks the slot returned, and a miss issues an AXI4 read.
+Fill reads have priority over write-back on the victim SRAM port.
 
 The victim SRAM has no write mask. A pairing register therefore joins two
 evicted lines into one word, which is written whole, read once for both W
-beats and freed when both write responses are back. A lone line is written
-with an empty partner after 16 cycles.
+beats and freed when both write responses are back. A lone line waits 16
+cycles for a partner and is then written with an empty one. Words are
+allocated, written back and freed in ring order. The buffer takes an eviction
+only while it has a free word or a line waiting for a partner, and the
+slices' memreq credits hold them back otherwise.
+
+Three rules keep the latest copy of every line reachable. Each answers a
+fault in which a protocol model returned a stale line (section *Protocol
+models*).
+
+* Every slot is searched from the cycle its eviction is taken, including the
+  lines in the pairing register. Otherwise a fill request that arrives within
+  16 cycles of a lone eviction misses and reads the old line from context
+  memory.
+* Only the newest slot of a QP is returned. A slot stops being the newest
+  when a later eviction of its QP is taken, and it leaves the search when its
+  word is freed. From then on a fill of the QP reads context memory, which
+  by the next rule already holds the newest line.
+* AXI4 does not order writes with different ids, even to one address. A word
+  that holds a slot whose QP had an older slot returned from the buffer is
+  therefore written back only while no other write is outstanding, so an
+  older line never reaches memory after a newer one.
+
+After a fabric reset the core side re-issues every write without a response,
+oldest word first, and every read without a response, lowest id first.
 
 
 Slice pipeline
@@ -164,11 +184,13 @@ Slice pipeline
        and drives the hit way's line address
      - one line read
    * - S2 merge
-     - Way mux of four 128-bit buses, forward select, range align and OR
+     - Way mux of four 128-bit buses, forward select, range align and OR.
+       The dirty line of an eviction leaves for the memreq buffer
      -
    * - S3 advance
-     - Counts the leading ones, shifts the bitmap, moves ``base_psn``, reduces
-       the high-water and ``posted_end`` offsets
+     - Counts the leading ones, shifts the bitmap, merges the part of the
+       SACK range beyond the old window, moves ``base_psn``, reduces the
+       high-water and ``posted_end`` offsets
      -
    * - S4 post
      - Finds the hole, writes the line back and posts the hole
@@ -182,28 +204,41 @@ base has already moved. Each source carries its own ``base_psn``, and the range
 mask for each is built against that base in parallel and selected together
 with the line, youngest source first.
 
+S2 builds the range mask over the WINDOW bits above the source's base and
+passes the part of the SACK range beyond them to S3, which merges it after
+the shift. S3 never leaves ``base_psn`` below the update's ``ack_psn``. An ack
+more than WINDOW beyond the base, as when a QP was idle while many packets
+were acknowledged, starts a fresh window at the ack that holds the SACK range
+above it, because the leading ones alone would move the base by at most
+WINDOW. The advance therefore keeps every received PSN inside the new window,
+as the Realgar-RCC Interface, section *Line updates*, requires.
+
 Two holds are the only stalls of a hit:
 
 * S1 holds for one cycle when its line read meets an S4 write to the same way
   SRAM for a different line. For the same line the read is skipped and the
   line is forwarded.
-* When an update takes its line from the S2 register and its reach (the end
-  of its SACK range, or its ``ack_psn`` alone) lies more than WINDOW beyond
-  that register's base, S2 holds it for one cycle and merges it with the
-  advanced line in the next cycle. S0 and S1 hold with it.
+* When an update takes its line from the S2 register, S2 holds it for one
+  cycle and merges it with the advanced line in the next cycle if its reach
+  (the end of its SACK range, or its ``ack_psn`` alone) lies more than WINDOW
+  beyond that register's base, or if the update in the S2 register still
+  carries a part of its range beyond the window or starts a fresh window.
+  S0 and S1 hold with it.
 
 S4 never stalls. It takes the larger of the line's ``posted_end`` and that of
-the same line's posts in the two previous cycles, moved to the current base,
-because the S2 register still carries the value read before those posts.
+the same line's write-backs in the two previous cycles, moved to the current
+base, because the S2 register still carries the value read before those
+posts. Without this, two updates of one line in consecutive cycles post the
+same hole twice.
 
 A miss, and every later request of a QP that already has entries in the miss
 queue, is appended to that QP's chain in the 64-entry miss queue. There is one
-chain per QP, so each QP has at most one fill. The first request of a chain
-takes one of eight MSHRs and sends a fill request. If no MSHR is free the chain
-is marked unfilled and takes the first MSHR that frees, oldest unfilled chain
-first. After the fill is installed the chain replays in arrival order with
-S0's top priority, and new requests for the QP join its tail until it is
-empty. A miss never stalls S1.
+chain per QP, so each QP has at most one fill, and the slice has 24 chain
+slots. The first request of a chain takes one of eight MSHRs. If no MSHR is
+free the chain is marked unfilled, and unfilled chains take MSHRs in the
+order of their first miss. After the fill is installed the chain replays in
+arrival order with S0's top priority, one chain at a time, and new requests
+for the QP join its tail until it is empty. A miss never stalls S1.
 
 The install chooses its way by searching for an invalid way starting at way
 ``set[1:0]``, so lightly filled sets spread over the four way SRAMs. Without an
@@ -212,17 +247,34 @@ no MSHR and no queued request, with ties going to the first such way from
 ``set[1:0]`` upward. If no way qualifies, the install waits in the one-line
 fill buffer and its fill credit stays with the slice until a way qualifies.
 An eviction clears its way's valid bit from S1 on, and a request that meets an
-eviction of its own line in S1 to S4 becomes a miss. Fill requests and
-evictions leave on the one ordered memreq port, so the victim buffer always
-holds an eviction before a later fill request of the same QP is searched.
+eviction of its own line in S1 to S4 becomes a miss.
+
+A fill request must reach memreq behind every eviction ahead of it in the
+pipeline, or it overtakes the eviction of its own line and reads the old
+line. The dirty line of an eviction therefore enters a two-line memreq buffer
+from S2, and the buffer sends its evictions ahead of any waiting fill
+request. A request that meets the eviction of its own line becomes a miss in
+S1, when the eviction is already in S2 or beyond, so its fill request always
+follows it. An install or sweep visit, either of which may evict, enters S0
+only while the buffer has room and no other install or sweep visit is in S1
+or S2.
+
+The slice sends a fill request only after the previous fill has left its
+fill buffer. The top holds a fill request in the memreq stream until the
+slice's fill credit is back, so a second fill request would block the
+evictions that a waiting install needs. Each slice therefore has one fill at
+the top at a time.
 
 Age (2 bits) and dirty (1 bit) of the 1,024 lines are kept in flops, because
 they change on every access and the tag SRAM has one port. An access sets age
-0 and an update sets dirty. A sweep visit first ages the four ways of its set
-(saturating at 3), then evicts at most one evictable way that has reached 3,
-the first from ``set[1:0]`` upward. Otherwise the visit runs the hole rule on
-the valid way named by the slice's 2-bit rotating pointer. A clean victim is
-dropped without a memreq message.
+0. Every update that hits or replays and every sweep visit that runs the hole
+rule sets dirty, and an install clears it. A sweep visit first ages the four
+ways of its set (saturating at 3), then evicts at most one way that has
+reached 3, is valid and has no request in S1 to S4, no MSHR and no queued
+request, the first such way from ``set[1:0]`` upward. Otherwise the visit
+runs the hole rule, with path 0, on the first valid way from the slice's
+2-bit visit pointer, and the pointer moves on by one after each such visit. A
+clean victim is dropped without a memreq message.
 
 Valid bits live in the tag SRAM, which no reset clears. After core reset the
 slice writes the 256 tag words with zero, one a cycle, and nothing else enters
@@ -244,13 +296,17 @@ which needs 7 bits for any WINDOW from 64 upward. The word therefore holds
 
    24 + WINDOW + 7 + 7 <= 128, so WINDOW <= 90.
 
-WINDOW is a localparam of ``rcc_pkg`` and is set to 90, which fills the word
-exactly. The requirement accepts 64 to 104, and this format covers 64 to 90.
-A wider window would need a wider line macro and four wider way buses, in a
-slice that is already bound by its wiring. WINDOW may be
-lowered within 64 to 90 after the first synthesis if the merge stage does not
-close timing. The tag word holds four 16-bit way entries, each a valid bit, a
-6-bit tag and nine zero bits.
+WINDOW is a localparam of ``rcc_pkg`` and is 64. The requirement plans 96
+packets and accepts 64 to 104, and this word covers 64 to 90. A wider window
+would need a wider line macro and four wider way buses, in a slice that is
+already bound by its wiring. The first synthesis of the complete slice was
+run at both ends of the range (``runs/window_sizing.rst``). WINDOW 90 cost
+3,057 cells (6.9%) more than WINDOW 64, and the slice stayed about twice its
+planned size at either window (section *Size*). WINDOW is therefore 64, the
+value nearest the planned size, and the top 26 bits of the word are zero.
+
+The tag word holds four 16-bit way entries, each a valid bit, a 6-bit tag and
+nine zero bits.
 
 Macros
 ------
@@ -300,13 +356,83 @@ Macros are instantiated only through the wrappers ``rcc_sram_line``,
 Timing figures
 ==============
 
-The figures below are planned values. They are the only place where the
-specification gives cycle counts inside the block, and the testbench takes
-its limits from here. Cycle n means n rising edges of core_clk after the
-reference event.
+The table below is the only place where the specification gives cycle counts
+inside the block, and the testbench takes its limits from here. Cycle n means
+n rising edges of core_clk after the reference event. A figure that a
+testbench run measures names that run. Figures marked "planned" are design
+values that no run measures on its own, and figures marked "RTL" are read
+from the RTL.
 
-A SACK that hits reaches the retransmit port as follows, counted from the
-edge at which ``sack_valid`` and ``sack_ready`` are both high.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Figure
+     - Value
+     - Source
+   * - SACK hit, ``sack_valid`` accepted to ``rtx_valid``, queue bypassed
+     - 11 cycles (planned 10, bound 14)
+     - ``+test=latency``, FIGURE ``hit_latency_cycles``
+   * - Same, through a queue SRAM
+     - 2 cycles more
+     - RTL
+   * - Slice alone, ``sack_req_valid`` to ``hole_valid``
+     - 6 cycles
+     - planned
+   * - SACK request credit loop (``sack_req_valid`` to the next request on
+       the same credit)
+     - 7 cycles
+     - planned
+   * - Slice request credit, S0 taking the request to the credit pulse
+     - 2 cycles
+     - RTL
+   * - Notice request credit loop
+     - 6 cycles
+     - planned
+   * - Hole credit loop (``hole_valid`` to the next post on the same credit)
+     - 4 cycles
+     - planned
+   * - Memreq credit loop
+     - 4 cycles
+     - planned
+   * - Fill credit loop (first beat to the next fill's first beat)
+     - 6 cycles
+     - planned
+   * - Notice port, ``notice_valid`` to the ``notice_credit`` that replaces it
+       (queue empty, slice credit held)
+     - 3 cycles
+     - planned
+   * - ``core_rst_n`` falling to the core reset reaching the logic and
+       ``sack_ready`` low
+     - 3 cycles
+     - RTL, ``+test=resets`` allows at most 4
+   * - ``core_rst_n`` rising to ``sack_ready`` and to the first
+       ``notice_credit``
+     - at most 4 cycles
+     - planned
+   * - Slice ``core_rst`` falling to the first ``sack_req_credit`` and
+       ``notice_req_credit``
+     - 257 to 264 cycles
+     - planned
+   * - ``core_rst_n`` rising to the first SACK request sent to a slice
+     - at most 272 cycles
+     - planned
+   * - Slice ``cfg_valid`` to ``cfg_resp_valid``
+     - 2 cycles
+     - RTL
+   * - Configuration access accepted to its response on ``rtx_valid``, no
+       back-pressure, top register
+     - at most 8 cycles
+     - planned
+   * - Same, slice register after its tag clear
+     - at most 16 cycles
+     - planned
+   * - Sustained SACKs and notices over 1,024 warm QPs of all slices
+     - 1.000 of each a cycle
+     - ``+test=workload``, FIGURE ``sack_per_cycle`` and ``notice_per_cycle``
+
+The planned hit latency counts these registers, from the edge at
+which ``sack_valid`` and ``sack_ready`` are both high.
 
 ==================================================  =====
 Register                                            Cycle
@@ -324,48 +450,9 @@ South-strip repeater into the staging FIFO          9
 Output register (``rtx_valid``), queue bypassed     10
 ==================================================  =====
 
-A hole that passes through a queue SRAM takes 2 more cycles, 12 in all. The
-bound is 14, which leaves 2 cycles for repeater flops that layout may add.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Figure
-     - Planned value
-   * - SACK hit, ``sack_valid`` accepted to ``rtx_valid``, queue bypassed
-     - 10 cycles
-   * - Same, through a queue SRAM
-     - 12 cycles
-   * - Slice alone, ``sack_req_valid`` to ``hole_valid``
-     - 6 cycles
-   * - SACK request credit loop (``sack_req_valid`` to the next request on
-       the same credit)
-     - 7 cycles
-   * - Notice request credit loop
-     - 6 cycles
-   * - Hole credit loop (``hole_valid`` to the next post on the same credit)
-     - 4 cycles
-   * - Memreq credit loop
-     - 4 cycles
-   * - Fill credit loop (first beat to the next fill's first beat)
-     - 6 cycles
-   * - Notice port, ``notice_valid`` to the ``notice_credit`` that replaces it
-       (queue empty, slice credit held)
-     - 3 cycles
-   * - ``core_rst_n`` rising to ``sack_ready`` and to the first
-       ``notice_credit``
-     - at most 4 cycles
-   * - Slice ``core_rst`` falling to the first ``sack_req_credit`` and
-       ``notice_req_credit``
-     - 257 to 264 cycles
-   * - ``core_rst_n`` rising to the first SACK request sent to a slice
-     - at most 272 cycles
-   * - Configuration access accepted to its response on ``rtx_valid``, no
-       back-pressure, top register
-     - at most 8 cycles
-   * - Same, slice register after its tag clear
-     - at most 16 cycles
+The current RTL takes one cycle more than this chain. Through a queue SRAM
+the hit takes 13 cycles, which leaves 1 cycle of the bound of 14 for repeater
+flops that layout may add.
 
 
 Throughput and sizing
@@ -417,8 +504,7 @@ kinds a cycle.
      - covers the 4-cycle loop into the slice's buffer
    * - Fills, per slice
      - 1
-     - one fill buffer, and the 6-cycle loop matches AXI4's read rate once
-       fills spread over three or more slices
+     - one fill buffer
    * - Sweep visits, per slice
      - 1
      - visits are at least 8 cycles apart
@@ -427,34 +513,80 @@ kinds a cycle.
      - the queue depth, with 3 cycles of the loop inside the block and up to
        13 in the TX scheduler
 
-A credited request must always find room in the miss queue, because a miss
-never stalls S1. The slice counts the credits that it has returned and not
-yet received back as requests (at most 16, held by the top or in flight),
-the entries in its two input queues and the requests in S0 to S4 (at most 5).
-Each of the 16 credits is either outstanding, or held by a request in an
-input queue, or waiting to be returned, so the first two terms together never
-exceed 16. The slice returns a credit only while
+A credited request must always find room in the miss queue and a free chain
+slot, because a miss never stalls S1. The slice counts the credits that it
+has returned and not yet received back as requests (at most 16, held by the
+top or in flight), the entries in its two input queues and the requests in
+S0 to S4 (at most 5). Each of the 16 credits is either outstanding, or held
+by a request in an input queue, or waiting to be returned, so the first two
+terms together never exceed 16, and the slice tracks their sum as 16 less the
+credits it still owes. It returns a credit only while
 
    free miss-queue entries >= outstanding credits + input queue entries
    + requests in S0 to S4 + 1,
 
-so the reserve is at most 16 + 5 = 21 entries, and 43 of the 64 entries are
+and the same holds for its free chain slots. The reserve is at most
+16 + 5 = 21, so 43 of the 64 entries, but only 3 of the 24 chain slots, are
 available to waiting misses before credits are held back.
 
 Misses and write-backs
 ----------------------
 
-Eight MSHRs per slice, 32 in all, keep AXI4's read channel busy (one read
-every two core cycles) with misses spread over the slices, while a fill's
-round trip is up to 64 core cycles (71 ns). The victim buffer's 128 slots keep the write channel busy at one line
-every two core cycles while a slot is held up to 256 core cycles (284 ns)
-from eviction to its write response. The two retransmit SRAMs hold 256 holes,
-and the four staging FIFOs 16 more, before slices run out of hole credits.
+Each slice has one fill at the top at a time (section *Slice pipeline*), so a
+slice completes at most one fill per round trip, which is planned at up to
+64 core cycles (71 ns). The
+eight MSHRs of a slice hold the chains that wait their turn. Misses are
+therefore bound by the round trip rather than by the read channel, and a
+slice whose QPs miss faster than one a round trip holds back its request
+credits until its chains drain.
+
+The victim buffer's 128 slots keep the write channel busy at one line every
+two core cycles while a slot is held up to 256 core cycles (284 ns) from
+eviction to its write response. The two retransmit SRAMs hold 256 holes, and
+the four staging FIFOs 16 more, before slices run out of hole credits.
 
 The sweep visits one set every SWEEP_INTERVAL cycles. At the reset value of
 64 a pass over the 256 sets takes 16,384 cycles (18.2 us), and a line idle for
 three visits is evicted between 32,768 and 49,152 cycles after its last
 access.
+
+
+Size
+====
+
+Both levels are far larger than planned. The slice is about twice its
+planned 22,000 cells, and the top's own logic about three times its planned
+14,000. Nothing was padded and no function was cut. Most of the slice is the
+age and dirty flops of the 1,024 lines with their 256-row read, the miss
+queue's chains and MSHRs, the two input queues and the five pipeline stages.
+Most of the top's logic is in the west-end units, which hold 6,800 of its
+9,527 flops (victim buffer 3,431, fill engine 2,157, AXI4 master 1,141 and
+sweep 71, ``runs/top_placement_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Level
+     - Planned cells
+     - Cells at synthesis
+     - Cells at placement (estimate)
+   * - ``rcc_slice``, WINDOW 64
+     - 22,000
+     - 44,477 (``runs/slice_placement_3.rst``)
+     - 47,732 (``runs/slice_placement_3.rst``)
+   * - ``rcc_top``, own logic
+     - 14,000
+     - 43,725 (``runs/top_placement_1.rst``)
+     - 46,734 (``runs/top_placement_2.rst``)
+   * - Block, four slices and the top
+     - about 102,000
+     - 221,633
+     - 237,662
+
+The counts include the SRAM macros. The synthesis counts come from the RTL
+copy that those runs used, and the RTL has changed since, so the current
+netlists may differ.
 
 
 Floorplan
@@ -463,67 +595,45 @@ Floorplan
 Die
 ---
 
-The die is a rectangle of about 702 by 117 um (6 to 1), pinned between the RX
-pipeline to the north and the TX scheduler to the south. The four slices sit
-in one row at x = 48, 213, 378 and 543 um and y = 16 um, each 153 by 92 um,
-with 12 um channels between them. The west end (x 0 to 48 um) holds the AXI4
-master, victim buffer, fill engine and sweep. The south strip (y 0 to 16 um)
-holds the notice ingress, the retransmit queue and output, and the memreq
-merge. The two retransmit SRAMs lie along it under the channels between
-slices 0 and 1 and between slices 2 and 3, pins facing north. The north strip
-(y 108 to 117 um) holds the SACK ingress, configuration, the request
-distribution and the fill return.
+The die is 874 by 146 um (5.99 to 1), pinned between the RX pipeline to the
+north and the TX scheduler to the south, with the core 1.08 um inside it. The
+four slices sit in one row, all R0, at x = 80.016, 279.984, 479.952 and
+679.920 um and y = 16 um, each 188 by 121 um, with 11.968 um channels between
+them. Each x is a multiple of the 48 nm M5 pitch, so the slice pins stay on
+the top's tracks. The west end (x 0 to 80 um) holds the AXI4 master, victim
+buffer, fill engine and sweep, and an inclusive region keeps their registers
+there. It is wider than the planned 48 um because these units need about
+4,800 um2 of cells beside the victim SRAM (``runs/top_placement_1.rst``). The
+victim SRAM stands next to slice 0, pins facing west towards the AXI4 master.
+The south strip (y 0 to 16 um) holds the notice ingress, the retransmit queue
+and output, and the memreq merge. The two retransmit SRAMs lie along it under
+the channels between slices 0 and 1 and between slices 2 and 3, pins facing
+north. The north strip (y 137 to 146 um) holds the SACK ingress,
+configuration, the request distribution and the fill return.
 
 Slice outline
 -------------
 
-The slice height is set by the line SRAMs, which stand upright (84 um) with
-4 um above and below for their keep-out and strap ends, giving 92 um. W0 and W1
-stand at the west end facing east, W2 and W3 at the east end facing west. A
-5 um channel in front of W0 and W3 lets their buses pass over W1 and W2 on M5
-and M6, so each end takes 16.72 + 5 + 16.72 = 38.4 um. The centre between
-them holds the merge logic, where the four way buses meet, with the tag SRAM
-along its north edge and the miss queue along its south edge, both turned so
-their pins face the centre. Slice pins sit over the centre.
+W0 and W1 stand upright (84 um) at the west end facing east, W2 and W3 at the
+east end facing west. A 5 um channel in front of W0 and W3, kept free of
+cells, lets their buses pass over W1 and W2 on M5 and M6, so each end takes
+16.72 + 5 + 16.72 = 38.4 um. The centre between them holds the merge logic,
+where the four way buses meet, with the tag SRAM along its north edge and the
+miss queue along its south edge, both turned so their pins face the centre.
+Slice pins sit over the centre.
 
-Utilization is standard-cell area (no fill, decap or tap) over the core area
-less macro area. The 153 by 92 um outline has 14,076 um2, of which 7,521.8 um2
-remain after the macros, so 46% allows 3,460 um2 of cells. The estimate of a
-slice's 22,000 cells is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 18 32
-
-   * - Cells
-     - Count
-     - Area (um2)
-   * - Age and dirty, 1,024 x 3
-     - 3,072 flops
-     -
-   * - Input queues, 2 x 8 x 64
-     - 1,024 flops
-     -
-   * - Port registers, S0 to S4, the register after S4, fill buffer
-     - 1,500 flops
-     -
-   * - Miss-queue links, MSHRs, registers, counters
-     - 900 flops
-     -
-   * - All flops, as SDFHx1 (0.3645 um2)
-     - 6,500
-     - 2,369
-   * - Other cells, 0.07 um2 on average
-     - 15,500
-     - 1,085
-   * - Total
-     - 22,000
-     - 3,454 (45.9%)
-
-The estimate fills the outline with almost no margin, so the outline is
-re-derived from the first synthesis. Every 100 um2 of cell area beyond
-3,460 um2 widens the slice by 100 / (0.46 x 92) = 2.4 um, and the die by four
-times that.
+The outline is set by the cell area, not by the SRAMs. Utilization is
+standard-cell area (no fill, decap or tap) over the core area less the macro
+area, and the target is 46%. At WINDOW 64 the slice had 6,065 um2 of cells
+after the scan swap, and placement repair raised this to 6,713 um2
+(``runs/slice_placement_3.rst``, estimate at placement). At 46% that needs
+14,590 um2 beside the slice's SRAMs (section *Macros*), or 21,150 um2 of
+core. The 188 by 115 um outline has 20,921 um2 of core and 14,367 um2 beside
+the SRAMs, and gave 46.7% in the same run. The flow now draws the slice 188 by 121 um,
+6 um taller (about 22,080 um2 of core), and the die 146 um high to match. No
+recorded run has placed this outline yet, so its utilization is still open.
+Every 100 um2 of cell area beyond the target widens the slice by
+100 / (0.46 x 118.8) = 1.8 um, and the die by four times that.
 
 Strip capacity
 --------------
@@ -584,17 +694,18 @@ combined onto one bus, since only one access is in flight.
 
 With 128-bit evictions the south crossing would need 347 wires, and in a
 12 um strip it would have only 75 + 187 = 262 tracks, so the two-beat messages
-and the 16 um strip are both needed. The top's global route run confirms these
-figures.
+and the 16 um strip are both needed. The top has not been globally routed
+yet, so these counts are not yet checked against a route.
 
 Pins and layers
 ---------------
 
 The SACK pins are centred over the channel between slices 1 and 2 (x about
-372 um). The notice pins sit left of the south centre, ``core_clk`` and
+474 um). The notice pins sit left of the south centre, ``core_clk`` and
 ``core_rst_n`` at the centre, and the retransmit pins right of it. The west edge
 carries the 428 AXI4, ``fabric_clk`` and ``fabric_rst_n`` pins, and the east edge
-the 42 scan and test pins. Slices route on M1 to M6 and the top on M1 to M7.
+the 42 scan and test pins. North and south pins are on M5, west and east pins
+on M4. Slices route on M1 to M6 and the top on M1 to M7.
 M8 and M9 carry power alone.
 
 
@@ -669,7 +780,7 @@ fakeram7_64x256     3.5 mW   1      3.5 mW
 ==================  =======  =====  ===========
 
 A slice draws 15.5 mW in its macros and the top 6.5 mW, 68.5 mW in all. The
-standard-cell power comes from the activity of the testbench's workload run.
+standard-cell power comes from the activity of ``+test=workload``.
 The static IR drop limit of 3% per rail is divided as 1% inside a slice and 2%
 at the top. Each slice has M1 and M2 rails and M5 and M6 straps, with its
 supply pins on M6. The top adds M7 straps over the whole die and an M8 and M9
@@ -680,31 +791,82 @@ Protocol models
 ===============
 
 The miss and write-back protocol and the slice pipeline are model-checked in
-Murphi (``make model``), at the smallest sizes at which requests collide.
+Murphi with ``make model``, which runs both models to completion and fails on
+any error. Each model checks its invariants and assertions, that every state
+can still finish its work, and that no state is stuck. ``make model-broken``
+changes one rule at a time, six in all, and expects a counterexample from
+each. Every change gives one, so each rule in the table is needed even at
+the model's size.
 
-The message model holds one slice's memreq stream, the fill engine, a victim
-buffer of one word with two slots, the pairing register and an AXI4 memory
-that answers in any order across ids. A fabric reset may occur at any step.
-A message that a state does not expect is an error. The model checks that a
-fill returns the newest value of its QP, that a read never passes a write to
-the same word, that a slot is freed only after its write response and that no
-state deadlocks. It leaves out the merge of the four slices' streams, because
-only each slice's own order matters, and core reset, after which everything
-restarts.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 44
 
-The pipeline model runs S0 to S4 cycle by cycle with every table they read
-and write, and with only the forwarding paths and the two holds stated in
-Slice pipeline. It has one set of two ways, three QPs (so an install must
-evict), two MSHRs, a four-entry miss queue, one hole credit and a window of
-four packets, with SACKs, notices, sweep visits and fills arriving in any
-cycle. It checks the line after every write-back against the updates applied
-one at a time, that no missing PSN is posted twice while the base stays below
-it, that a chain replays in arrival order, and that the pipeline never
-deadlocks. It leaves out configuration, the credit loops to the top and PSN
-wrap.
+   * - Model
+     - States
+     - Time (2 threads)
+     - Rules shown to be needed
+   * - ``messages.m``
+     - 1,476,718
+     - about 2 minutes
+     - staging register searched, an answered slot leaves the search, write
+       ordering of one QP (section *Top level*)
+   * - ``pipeline.m``
+     - 4,668,404
+     - about 1.5 minutes
+     - fill request behind the eviction, ``posted_end`` taken from the
+       previous two write-backs (section *Slice pipeline*)
 
-Each counterexample that a model finds becomes a directed test of the
-testbench.
+The message model holds one slice's memreq stream, the fill engine, the
+pairing register, a victim buffer of three words (six slots) and an AXI4
+memory that completes requests in any order across ids. It checks that a
+fill returns the latest value of its QP, that no read passes a write of its
+line, that no write-back passes an older one of its QP and that every line
+has one owner. It leaves out a second slice, whose stream is ordered on its
+own, and core reset. It has two QPs and two MSHRs, takes the slice pipeline
+as atomic steps, does not merge updates (each copy of a line only carries
+whether it is the latest), allows one queued update per QP, evicts only by
+the sweep, folds beats and channel handshakes into messages and allows at
+most two fabric resets a run. A fabric reset in the model also resets the
+interconnect, so every request and response in flight is lost, which is
+what the Realgar-RCC Integration Notes, section *Resets*, require.
+
+The pipeline model runs S0 to S4 cycle by cycle with the forwarding paths and
+the two holds of section *Slice pipeline*, the miss queue, the memreq port and
+an atomic top that answers fills from context memory in memreq order. It
+checks the line after every write-back against the updates applied one at a
+time, that no missing PSN is posted twice while the base stays below it, that
+a fill never returns a stale line, that no update is lost, repeated or
+reordered and that memreq never overflows. It has two QPs in two sets of one
+way, so every back-to-back access of the other QP meets a way conflict, but
+there is no replacement eviction and no victim choice. WINDOW is 4, PSNs run
+from 0 to 8, and each run has two SACKs with a one-PSN range and three sweep
+visits while SACKs remain. It leaves out notices, high_water, path,
+configuration, core reset and PSN wrap, and has a one-bit age, one MSHR, four
+miss-queue entries and one hole credit.
+
+The models check the rules, and in three places the RTL meets the rule by a
+different means than the model:
+
+* The message model drops a slot from the search when its own write response
+  returns. The RTL returns only the newest slot and drops a slot when its word
+  is freed.
+* The message model holds a write while an older slot of its QP has no write
+  response. The RTL holds such a word until no write at all is outstanding.
+* The pipeline model sends the fill request from S4. The RTL sends
+  evictions from S2 ahead of any waiting fill request.
+
+The pipeline model's reference also keeps a SACKed PSN only below the old
+base plus WINDOW, because its pipeline does not carry the range beyond the
+old window into S3. The RTL and the testbench's reference keep every
+received PSN inside the new window. The sixth change of
+``make model-broken`` gives the model's reference the full rule, and its
+counterexample shows the PSN that the model's pipeline drops. The merge of
+the range beyond the old window is therefore covered only in simulation
+(``+test=review`` and ``+test=ordering``).
+A pipeline run with three SACKs a run did not finish within its 290 s limit
+(44.5 million states explored, no error), so three back-to-back updates of
+one line are checked only in simulation (``+test=ordering``).
 
 
 Late changes
