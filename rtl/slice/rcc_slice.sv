@@ -158,6 +158,8 @@ module rcc_slice
   logic s2_match_merge;
   logic s2_match_advance;
   logic s2_match_post;
+  logic s2_match_written;
+  logic s2_fresh;
   logic [PSN_W-1:0] s2_range_first;
   logic [PSN_W-1:0] s2_range_end;
   logic [PSN_W-1:0] s2_jump_base;
@@ -168,6 +170,29 @@ module rcc_slice
   logic s2_evict_dirty;
   logic [1:0] s2_evict_way;
   logic [QPN_W-1:0] s2_evict_qpn;
+
+  // fetch register
+  logic fetch_valid;
+  logic [1:0] fetch_type;
+  logic [REQ_W-1:0] fetch_req;
+  logic [7:0] fetch_set;
+  logic [1:0] fetch_way;
+  logic [LINE_W-1:0] fetch_line;
+  logic fetch_match_merge;
+  logic fetch_match_advance;
+  logic fetch_match_post;
+  logic fetch_match_written;
+  logic [PSN_W-1:0] fetch_range_first;
+  logic [PSN_W-1:0] fetch_range_end;
+  logic [PSN_W-1:0] fetch_jump_base;
+  logic [3*(PSN_W-8)-1:0] fetch_high_next;
+  logic [3*(PSN_W-8)-1:0] fetch_high_previous;
+
+  // line written two cycles ago
+  logic [PSN_W-1:0] written_base;
+  logic [WINDOW-1:0] written_bitmap;
+  logic [6:0] written_high;
+  logic [6:0] written_posted;
 
   // evictions moving past S2
   logic [2:0] evict_later_valid;
@@ -288,11 +313,24 @@ module rcc_slice
   assign install_ok = install_valid & evict_room & ~evict_busy;
   assign sweep_ok = sweep_pending & evict_room & ~evict_busy;
 
-  assign take_replay = can_issue & replay_valid;
-  assign take_install = can_issue & ~replay_valid & install_ok;
-  assign take_sweep = can_issue & ~replay_valid & ~install_ok & sweep_ok;
-  assign take_sack = can_issue & ~replay_valid & ~install_ok & ~sweep_ok & sack_head_valid;
-  assign take_notice = can_issue & ~replay_valid & ~install_ok & ~sweep_ok & ~sack_head_valid & notice_head_valid;
+  // pick by priority without the stall, which only gates the take
+  logic pick_replay;
+  logic pick_install;
+  logic pick_sweep;
+  logic pick_sack;
+  logic pick_notice;
+
+  assign pick_replay = replay_valid;
+  assign pick_install = ~replay_valid & install_ok;
+  assign pick_sweep = ~replay_valid & ~install_ok & sweep_ok;
+  assign pick_sack = ~replay_valid & ~install_ok & ~sweep_ok & sack_head_valid;
+  assign pick_notice = ~replay_valid & ~install_ok & ~sweep_ok & ~sack_head_valid & notice_head_valid;
+
+  assign take_replay = can_issue & pick_replay;
+  assign take_install = can_issue & pick_install;
+  assign take_sweep = can_issue & pick_sweep;
+  assign take_sack = can_issue & pick_sack;
+  assign take_notice = can_issue & pick_notice;
   assign install_issue = take_install;
   assign tag_write_now = ~front_stall & ~clear_active & tag_write_pending;
 
@@ -308,21 +346,21 @@ module rcc_slice
   always_comb begin
     issue_type = OP_UPDATE;
     issue_req = notice_head;
-    if (take_replay) begin
+    if (pick_replay) begin
       issue_req = replay_word;
-    end else if (take_install) begin
+    end else if (pick_install) begin
       issue_type = OP_INSTALL;
       issue_req = {REQ_KIND_SACK, install_qpn, 46'd0};
-    end else if (take_sweep) begin
+    end else if (pick_sweep) begin
       issue_type = OP_EVICT;
       issue_req = '0;
-    end else if (take_sack) begin
+    end else if (pick_sack) begin
       issue_req = sack_head;
     end
   end
 
   assign issue_index = qpn_index(issue_req[61:46]);
-  assign issue_set = take_sweep ? sweep_pending_set : issue_index[9:2];
+  assign issue_set = pick_sweep ? sweep_pending_set : issue_index[9:2];
 
   // drive the tag SRAM
   logic tag_enable;
@@ -333,7 +371,7 @@ module rcc_slice
 
   assign tag_write = clear_active | tag_write_now;
   assign tag_enable = tag_write | issue;
-  assign tag_address = clear_active ? clear_set : (tag_write_now ? tag_write_set : issue_set);
+  assign tag_address = clear_active ? clear_set : (tag_write_pending ? tag_write_set : issue_set);
   assign tag_wdata = clear_active ? '0 : tag_write_word;
 
   rcc_sram_tag u_tag (
@@ -346,12 +384,14 @@ module rcc_slice
     .rdata(tag_rdata)
   );
 
-  // S1 register
+  // S1 register. A miss leaves S1 for the miss queue even while S1 holds.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
     end else if (!front_stall) begin
       s1_valid <= issue;
+    end else if (s1_miss) begin
+      s1_valid <= 1'b0;
     end
   end
 
@@ -363,6 +403,67 @@ module rcc_slice
       s1_set <= issue_set;
       s1_tag <= issue_req[61:56];
       s1_replay_way <= replay_way;
+    end
+  end
+
+  // compare the S1 set of next cycle with the sets ahead of it next cycle
+  logic issue_same_s1;
+  logic issue_same_s2;
+  logic issue_same_fetch;
+  logic issue_same_merge;
+  logic stay_same_s2;
+  logic stay_same_fetch;
+  logic stay_same_merge;
+  logic s1_same_s2;
+  logic s1_same_fetch;
+  logic s1_same_merge;
+  logic s1_same_advance;
+
+  assign issue_same_s1 = (issue_set == s1_set);
+  assign issue_same_s2 = (issue_set == s2_set);
+  assign issue_same_fetch = (issue_set == fetch_set);
+  assign issue_same_merge = (issue_set == merge_set);
+  assign stay_same_s2 = (s1_set == s2_set);
+  assign stay_same_fetch = (s1_set == fetch_set);
+  assign stay_same_merge = (s1_set == merge_set);
+
+  always_ff @(posedge clk) begin
+    if (!front_stall) begin
+      s1_same_s2 <= issue_same_s1;
+      s1_same_fetch <= issue_same_s2;
+      s1_same_merge <= issue_same_fetch;
+      s1_same_advance <= issue_same_merge;
+    end else if (s2_hold) begin
+      s1_same_s2 <= stay_same_s2;
+      s1_same_fetch <= stay_same_fetch;
+      s1_same_merge <= stay_same_fetch;
+      s1_same_advance <= stay_same_merge;
+    end else begin
+      s1_same_s2 <= 1'b1;
+      s1_same_fetch <= stay_same_s2;
+      s1_same_merge <= stay_same_fetch;
+      s1_same_advance <= stay_same_merge;
+    end
+  end
+
+  // compare with the MSHR pins of next cycle
+  logic [MSHRS-1:0] s1_same_pin;
+
+  for (genvar mshr = 0; mshr < MSHRS; mshr++) begin : g_pin_set
+    logic pin_load;
+    logic issue_same_pin;
+    logic stay_same_pin;
+
+    assign pin_load = install_result & install_placed & (install_id == 3'(mshr));
+    assign issue_same_pin = pin_load ? issue_same_s1 : (issue_set == pin_set[mshr*8 +: 8]);
+    assign stay_same_pin = (s1_set == pin_set[mshr*8 +: 8]);
+
+    always_ff @(posedge clk) begin
+      if (!front_stall) begin
+        s1_same_pin[mshr] <= issue_same_pin;
+      end else begin
+        s1_same_pin[mshr] <= stay_same_pin;
+      end
     end
   end
 
@@ -419,8 +520,11 @@ module rcc_slice
 
   rcc_slice_state u_state (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
-    .read_set(s1_set),
+    .read_load(~front_stall),
+    .read_set(issue_set),
+    .stage_set(s1_set),
     .read_age(set_age),
     .read_dirty(set_dirty),
     .write_enable(state_write),
@@ -455,12 +559,13 @@ module rcc_slice
     logic [MSHRS-1:0] pinned;
 
     for (genvar mshr = 0; mshr < MSHRS; mshr++) begin : g_pin
-      assign pinned[mshr] = pin_valid[mshr] & (pin_set[mshr*8 +: 8] == s1_set) & (pin_way[mshr*2 +: 2] == 2'(way));
+      assign pinned[mshr] = pin_valid[mshr] & s1_same_pin[mshr] & (pin_way[mshr*2 +: 2] == 2'(way));
     end
 
-    assign way_busy[way] = (s2_valid & (s2_set == s1_set) & (s2_way == 2'(way)))
-                         | (merge_valid & (merge_set == s1_set) & (merge_way == 2'(way)))
-                         | (advance_valid & (advance_set == s1_set) & (advance_way == 2'(way)))
+    assign way_busy[way] = (s2_valid & s1_same_s2 & (s2_way == 2'(way)))
+                         | (fetch_valid & s1_same_fetch & (fetch_way == 2'(way)))
+                         | (merge_valid & s1_same_merge & (merge_way == 2'(way)))
+                         | (advance_valid & s1_same_advance & (advance_way == 2'(way)))
                          | (|pinned);
   end
 
@@ -587,8 +692,8 @@ module rcc_slice
   // hold a read that meets the S4 write of another line in its way
   logic advance_same_line;
 
-  assign advance_same_line = advance_valid & (advance_way == s1_read_way) & (advance_set == s1_set);
-  assign s1_conflict = s1_valid & s1_read & advance_valid & (advance_way == s1_read_way) & (advance_set != s1_set);
+  assign advance_same_line = advance_valid & (advance_way == s1_read_way) & s1_same_advance;
+  assign s1_conflict = s1_valid & s1_read & advance_valid & (advance_way == s1_read_way) & ~s1_same_advance;
 
   logic s1_advance;
   assign s1_advance = s1_valid & ~front_stall;
@@ -622,8 +727,8 @@ module rcc_slice
 
   assign state_write = s1_advance & (s1_hit | (s1_install & victim_found) | s1_sweep);
 
-  // enqueue misses and report installs
-  assign enqueue_valid = s1_advance & s1_miss;
+  // enqueue misses, which never read a line and so never meet a conflict
+  assign enqueue_valid = s1_miss;
   assign install_result = s1_advance & s1_install;
   assign install_placed = victim_found;
 
@@ -696,14 +801,16 @@ module rcc_slice
     );
   end
 
-  // match the lines that S2 will forward from
+  // match the lines that the merge will forward from, one to four updates ahead
   logic match_merge;
   logic match_advance;
   logic match_post;
+  logic match_written;
 
-  assign match_merge = s2_valid & (s2_set == s1_set) & (s2_way == s1_way);
-  assign match_advance = merge_valid & (merge_set == s1_set) & (merge_way == s1_way);
-  assign match_post = advance_valid & (advance_set == s1_set) & (advance_way == s1_way);
+  assign match_merge = s2_valid & s1_same_s2 & (s2_way == s1_way);
+  assign match_advance = fetch_valid & s1_same_fetch & (fetch_way == s1_way);
+  assign match_post = merge_valid & s1_same_merge & (merge_way == s1_way);
+  assign match_written = advance_valid & s1_same_advance & (advance_way == s1_way);
 
   // add the range bounds early so that S2 only subtracts its source's base
   logic [PSN_W-1:0] s1_ack;
@@ -716,30 +823,66 @@ module rcc_slice
   assign s1_ack = s1_req[45:22];
   assign s1_offset = s1_req[21:14];
   assign s1_count = s1_req[13:6];
-  assign s1_range_first = s1_ack + {16'd0, s1_offset};
-  assign s1_range_end = s1_range_first + {16'd0, s1_count};
-  assign s1_jump_base = (s1_offset == 8'd0) ? (s1_ack + {16'd0, s1_count}) : s1_ack;
+
+  // add in the low byte, then pick the upper bits from copies of the ack's
+  // upper bits offset by -1 to +3, made in parallel
+  logic [PSN_W-9:0] ack_high;
+  logic [PSN_W-9:0] ack_high_step [5];
+  logic [8:0] offset_count;
+  logic [8:0] first_low;
+  logic [9:0] end_low;
+  logic [8:0] jump_low;
+
+  assign ack_high = s1_ack[PSN_W-1:8];
+  assign offset_count = {1'b0, s1_offset} + {1'b0, s1_count};
+  assign first_low = {1'b0, s1_ack[7:0]} + {1'b0, s1_offset};
+  assign end_low = {2'd0, s1_ack[7:0]} + {1'b0, offset_count};
+  assign jump_low = {1'b0, s1_ack[7:0]} + {1'b0, s1_count};
+
+  // step k holds ack_high + k - 1
+  for (genvar step = 0; step < 5; step++) begin : g_step
+    logic unused_carry;
+
+    rcc_slice_adder #(.WIDTH(PSN_W-8)) u_step (
+      .a(ack_high),
+      .b((step == 0) ? '1 : (PSN_W-8)'(step - 1)),
+      .carry_in(1'b0),
+      .sum(ack_high_step[step]),
+      .carry_out(unused_carry)
+    );
+  end
+
+  logic [2:0] first_step;
+  logic [2:0] end_step;
+
+  assign first_step = 3'd1 + {2'd0, first_low[8]};
+  assign end_step = 3'd1 + {1'b0, end_low[9:8]};
+
+  assign s1_range_first = {ack_high_step[first_step], first_low[7:0]};
+  assign s1_range_end = {ack_high_step[end_step], end_low[7:0]};
+  assign s1_jump_base = (s1_offset == 8'd0) ? {ack_high_step[3'd1 + {2'd0, jump_low[8]}], jump_low[7:0]} : s1_ack;
 
   // upper PSN bits plus and minus one, for the short distances of S2
   logic [3*(PSN_W-8)-1:0] s1_high_next;
   logic [3*(PSN_W-8)-1:0] s1_high_previous;
 
-  assign s1_high_next = {s1_range_end[PSN_W-1:8] + 16'd1, s1_range_first[PSN_W-1:8] + 16'd1, s1_ack[PSN_W-1:8] + 16'd1};
-  assign s1_high_previous = {s1_range_end[PSN_W-1:8] - 16'd1, s1_range_first[PSN_W-1:8] - 16'd1, s1_ack[PSN_W-1:8] - 16'd1};
+  assign s1_high_next = {ack_high_step[end_step + 3'd1], ack_high_step[first_step + 3'd1], ack_high_step[2]};
+  assign s1_high_previous = {ack_high_step[end_step - 3'd1], ack_high_step[first_step - 3'd1], ack_high_step[0]};
 
-  // S2 register
+  // S2 register, the cycle of the line read. Evictions leave for the memory
+  // request port in their first S2 cycle, which a merge hold cannot delay.
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-      s2_evict_capable <= 1'b0;
-      s2_evict <= 1'b0;
-      s2_evict_dirty <= 1'b0;
-    end else if (s2_hold) begin
+      s2_fresh <= 1'b0;
       s2_evict_capable <= 1'b0;
       s2_evict <= 1'b0;
       s2_evict_dirty <= 1'b0;
     end else begin
-      s2_valid <= s1_advance & s1_line;
+      if (!s2_hold) begin
+        s2_valid <= s1_advance & s1_line;
+      end
+      s2_fresh <= s1_advance & s1_line;
       s2_evict_capable <= s1_advance & (s1_install | s1_sweep);
       s2_evict <= s1_advance & s1_evict;
       s2_evict_dirty <= s1_advance & s1_evict & s1_read;
@@ -748,9 +891,9 @@ module rcc_slice
 
   always_ff @(posedge clk) begin
     if (s2_hold) begin
-      s2_match_merge <= 1'b0;
-      s2_match_advance <= s2_match_merge;
+      s2_match_advance <= 1'b0;
       s2_match_post <= s2_match_advance;
+      s2_match_written <= s2_match_post;
     end else if (s1_advance) begin
       s2_type <= s1_type_next;
       s2_req <= s1_req_next;
@@ -759,6 +902,7 @@ module rcc_slice
       s2_match_merge <= match_merge;
       s2_match_advance <= match_advance;
       s2_match_post <= match_post;
+      s2_match_written <= match_written;
       s2_range_first <= s1_range_first;
       s2_range_end <= s1_range_end;
       s2_jump_base <= s1_jump_base;
@@ -769,25 +913,88 @@ module rcc_slice
     end
   end
 
+  // fetch register, the read line after its way mux. The read data is taken
+  // in the first S2 cycle, because an S4 write during a hold changes the
+  // macro output. An update held in the merge never uses its read line
+  // again, so the next line may overwrite it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else if (!s2_hold) begin
+      fetch_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_fresh) begin
+      fetch_line <= way_rdata[s2_way*LINE_W +: LINE_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_hold) begin
+      fetch_match_merge <= 1'b0;
+      fetch_match_advance <= fetch_match_merge;
+      fetch_match_post <= fetch_match_advance;
+      fetch_match_written <= fetch_match_post;
+    end else if (s2_valid) begin
+      fetch_type <= s2_type;
+      fetch_req <= s2_req;
+      fetch_set <= s2_set;
+      fetch_way <= s2_way;
+      fetch_match_merge <= s2_match_merge;
+      fetch_match_advance <= s2_match_advance;
+      fetch_match_post <= s2_match_post;
+      fetch_match_written <= s2_match_written;
+      fetch_range_first <= s2_range_first;
+      fetch_range_end <= s2_range_end;
+      fetch_jump_base <= s2_jump_base;
+      fetch_high_next <= s2_high_next;
+      fetch_high_previous <= s2_high_previous;
+    end
+  end
+
+  // keep the line written two cycles ago for the merge
+  always_ff @(posedge clk) begin
+    if (post_valid) begin
+      written_base <= post_base;
+      written_bitmap <= post_bitmap;
+      written_high <= post_high;
+      written_posted <= post_posted;
+    end
+  end
+
   // merge, advance and post
 
   rcc_slice_merge u_merge (
     .clk(clk),
     .rst(rst),
-    .op_valid(s2_valid),
-    .op_type(s2_type),
-    .op_req(s2_req),
-    .op_set(s2_set),
-    .op_way(s2_way),
-    .match_merge(s2_match_merge),
-    .match_advance(s2_match_advance),
-    .match_post(s2_match_post),
-    .op_range_first(s2_range_first),
-    .op_range_end(s2_range_end),
-    .op_high_next(s2_high_next),
-    .op_high_previous(s2_high_previous),
-    .op_jump_base(s2_jump_base),
-    .way_rdata(way_rdata),
+    .op_valid(fetch_valid),
+    .op_type(fetch_type),
+    .op_req(fetch_req),
+    .op_set(fetch_set),
+    .op_way(fetch_way),
+    .match_merge(fetch_match_merge),
+    .match_advance(fetch_match_advance),
+    .match_post(fetch_match_post),
+    .match_written(fetch_match_written),
+    .op_range_first(fetch_range_first),
+    .op_range_end(fetch_range_end),
+    .op_high_next(fetch_high_next),
+    .op_high_previous(fetch_high_previous),
+    .op_jump_base(fetch_jump_base),
+    .next_valid(s2_valid),
+    .next_type(s2_type),
+    .next_kind(s2_req[63:62]),
+    .next_psn(s2_req[45:22]),
+    .next_count(s2_req[13:6]),
+    .next_match_merge(s2_match_merge),
+    .next_range_end(s2_range_end),
+    .next_ack_high_next(s2_high_next[0 +: PSN_W-8]),
+    .next_ack_high_previous(s2_high_previous[0 +: PSN_W-8]),
+    .next_end_high_next(s2_high_next[2*(PSN_W-8) +: PSN_W-8]),
+    .next_end_high_previous(s2_high_previous[2*(PSN_W-8) +: PSN_W-8]),
+    .array_line(fetch_line),
     .fill_line(install_line),
     .advance_base(advance_base),
     .advance_bitmap(advance_bitmap),
@@ -797,6 +1004,10 @@ module rcc_slice
     .post_bitmap(post_bitmap),
     .post_high(post_high),
     .post_posted(post_posted),
+    .written_base(written_base),
+    .written_bitmap(written_bitmap),
+    .written_high(written_high),
+    .written_posted(written_posted),
     .hold(s2_hold),
     .merge_valid(merge_valid),
     .merge_type(merge_type),
@@ -817,7 +1028,7 @@ module rcc_slice
     .merge_range_end(merge_range_end)
   );
 
-  assign install_consumed = s2_valid & (s2_type == OP_INSTALL) & ~s2_hold;
+  assign install_consumed = fetch_valid & (fetch_type == OP_INSTALL) & ~s2_hold;
 
   rcc_slice_advance u_advance (
     .clk(clk),
@@ -907,7 +1118,7 @@ module rcc_slice
     if (rst) begin
       evict_later_valid <= '0;
     end else begin
-      evict_later_valid <= {evict_later_valid[1:0], s2_evict & ~s2_hold};
+      evict_later_valid <= {evict_later_valid[1:0], s2_evict};
     end
   end
 
@@ -966,7 +1177,7 @@ module rcc_slice
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .evict_valid(s2_evict_dirty & ~s2_hold),
+    .evict_valid(s2_evict_dirty),
     .evict_qpn(s2_evict_qpn),
     .evict_line(way_rdata[s2_evict_way*LINE_W +: LINE_W]),
     .evict_room(evict_room),
@@ -974,6 +1185,7 @@ module rcc_slice
     .fill_request_id(fill_request_id),
     .fill_request_qpn(fill_request_qpn),
     .fill_request_take(fill_request_take),
+    .fill_returned(install_consumed),
     .memreq_valid(memreq_valid),
     .memreq_kind(memreq_kind),
     .memreq_last(memreq_last),

@@ -54,6 +54,7 @@ module rcc_slice_advance
 );
 
   localparam int EXTENDED = 2 * WINDOW;
+  localparam int EXTENDED_W = $clog2(EXTENDED);
 
   logic advance_open;
 
@@ -130,7 +131,7 @@ module rcc_slice_advance
   // shift the extended window
   logic [WINDOW-1:0] shifted;
 
-  assign shifted = extended[{1'b0, lead} +: WINDOW];
+  assign shifted = extended[EXTENDED_W'(lead) +: WINDOW];
 
   // ack beyond the window starts a fresh one at the ack
   logic [WINDOW-1:0] before_offset;

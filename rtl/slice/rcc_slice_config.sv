@@ -64,6 +64,23 @@ module rcc_slice_config
   logic [31:0] hole_count;
   logic [31:0] evict_count;
 
+  // register the events, and count them one cycle later
+  logic hit_event;
+  logic miss_event;
+  logic evict_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_event <= 1'b0;
+      miss_event <= 1'b0;
+      evict_event <= 1'b0;
+    end else begin
+      hit_event <= count_hit;
+      miss_event <= count_miss;
+      evict_event <= count_evict;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_count <= '0;
@@ -71,10 +88,10 @@ module rcc_slice_config
       hole_count <= '0;
       evict_count <= '0;
     end else begin
-      hit_count <= hit_count + {31'd0, count_hit};
-      miss_count <= miss_count + {31'd0, count_miss};
+      hit_count <= hit_count + {31'd0, hit_event};
+      miss_count <= miss_count + {31'd0, miss_event};
       hole_count <= hole_count + {31'd0, count_hole};
-      evict_count <= evict_count + {31'd0, count_evict};
+      evict_count <= evict_count + {31'd0, evict_event};
     end
   end
 

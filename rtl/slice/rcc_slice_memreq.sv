@@ -17,6 +17,7 @@ module rcc_slice_memreq
   input  logic [2:0] fill_request_id,
   input  logic [QPN_W-1:0] fill_request_qpn,
   output logic fill_request_take,
+  input  logic fill_returned,
 
   // port
   output logic memreq_valid,
@@ -71,8 +72,24 @@ module rcc_slice_memreq
   logic send;
   logic send_evict;
 
+  // send a fill request only once the previous fill has left the fill
+  // buffer. The top takes a fill request only with the slice's fill credit,
+  // so an earlier one would block the evictions behind it while the install
+  // that frees the credit waits for an eviction slot.
+  logic fill_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_outstanding <= 1'b0;
+    end else if (fill_request_take) begin
+      fill_outstanding <= 1'b1;
+    end else if (fill_returned) begin
+      fill_outstanding <= 1'b0;
+    end
+  end
+
   assign send_evict = (slot_count != 2'd0);
-  assign send = (credits != 3'd0) & (send_evict | fill_request_valid);
+  assign send = (credits != 3'd0) & (send_evict | (fill_request_valid & ~fill_outstanding));
   assign fill_request_take = send & ~send_evict;
 
   always_ff @(posedge clk) begin

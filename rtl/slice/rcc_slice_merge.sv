@@ -14,14 +14,28 @@ module rcc_slice_merge
   input  logic match_merge,
   input  logic match_advance,
   input  logic match_post,
+  input  logic match_written,
   input  logic [PSN_W-1:0] op_range_first,
   input  logic [PSN_W-1:0] op_range_end,
   input  logic [3*(PSN_W-8)-1:0] op_high_next,
   input  logic [3*(PSN_W-8)-1:0] op_high_previous,
   input  logic [PSN_W-1:0] op_jump_base,
 
+  // operation entering next cycle
+  input  logic next_valid,
+  input  logic [1:0] next_type,
+  input  logic [1:0] next_kind,
+  input  logic [PSN_W-1:0] next_psn,
+  input  logic [7:0] next_count,
+  input  logic next_match_merge,
+  input  logic [PSN_W-1:0] next_range_end,
+  input  logic [PSN_W-9:0] next_ack_high_next,
+  input  logic [PSN_W-9:0] next_ack_high_previous,
+  input  logic [PSN_W-9:0] next_end_high_next,
+  input  logic [PSN_W-9:0] next_end_high_previous,
+
   // line sources
-  input  logic [WAYS*LINE_W-1:0] way_rdata,
+  input  logic [LINE_W-1:0] array_line,
   input  logic [LINE_W-1:0] fill_line,
   input  logic [PSN_W-1:0] advance_base,
   input  logic [WINDOW-1:0] advance_bitmap,
@@ -31,6 +45,10 @@ module rcc_slice_merge
   input  logic [WINDOW-1:0] post_bitmap,
   input  logic [6:0] post_high,
   input  logic [6:0] post_posted,
+  input  logic [PSN_W-1:0] written_base,
+  input  logic [WINDOW-1:0] written_bitmap,
+  input  logic [6:0] written_high,
+  input  logic [6:0] written_posted,
 
   // stall of S0 to S2 for one cycle
   output logic hold,
@@ -55,13 +73,12 @@ module rcc_slice_merge
   output logic [9:0] merge_range_end
 );
 
-  localparam int SOURCES = 4;
+  localparam int SOURCES = 5;
   localparam int SOURCE_MERGE = 0;
   localparam int SOURCE_ADVANCE = 1;
   localparam int SOURCE_POST = 2;
-  localparam int SOURCE_ARRAY = 3;
-
-  logic merge_tail;
+  localparam int SOURCE_WRITTEN = 3;
+  localparam int SOURCE_ARRAY = 4;
 
   // decode the request
   logic [1:0] kind;
@@ -78,9 +95,12 @@ module rcc_slice_merge
   assign is_send = (op_type == OP_UPDATE) & (kind == REQ_KIND_SEND);
   assign is_open = (op_type == OP_UPDATE) & (kind == REQ_KIND_OPEN);
 
-  // select the read way
-  logic [LINE_W-1:0] array_line;
-  assign array_line = way_rdata[op_way*LINE_W +: LINE_W];
+  // drop the bits above the line fields, which are always zero
+  logic [LINE_W-LINE_USED_W-1:0] unused_array;
+  logic [LINE_W-LINE_USED_W-1:0] unused_fill;
+
+  assign unused_array = array_line[LINE_W-1:LINE_USED_W];
+  assign unused_fill = fill_line[LINE_W-1:LINE_USED_W];
 
   // collect the source lines
   logic [PSN_W-1:0] source_base [SOURCES];
@@ -100,6 +120,10 @@ module rcc_slice_merge
   assign source_bitmap[SOURCE_POST] = post_bitmap;
   assign source_high[SOURCE_POST] = {1'b0, post_high};
   assign source_posted[SOURCE_POST] = post_posted;
+  assign source_base[SOURCE_WRITTEN] = written_base;
+  assign source_bitmap[SOURCE_WRITTEN] = written_bitmap;
+  assign source_high[SOURCE_WRITTEN] = {1'b0, written_high};
+  assign source_posted[SOURCE_WRITTEN] = written_posted;
   assign source_base[SOURCE_ARRAY] = array_line[LINE_BASE_LSB +: PSN_W];
   assign source_bitmap[SOURCE_ARRAY] = array_line[LINE_BITMAP_LSB +: WINDOW];
   assign source_high[SOURCE_ARRAY] = {1'b0, array_line[LINE_HIGH_LSB +: 7]};
@@ -216,24 +240,24 @@ module rcc_slice_merge
 
   // pick the youngest source
   logic from_merge;
-  logic [1:0] source_select;
+  logic [2:0] source_select;
 
   assign from_merge = match_merge & merge_valid;
 
   always_comb begin
     if (from_merge) begin
-      source_select = 2'(SOURCE_MERGE);
+      source_select = 3'(SOURCE_MERGE);
     end else if (match_advance) begin
-      source_select = 2'(SOURCE_ADVANCE);
+      source_select = 3'(SOURCE_ADVANCE);
     end else if (match_post) begin
-      source_select = 2'(SOURCE_POST);
+      source_select = 3'(SOURCE_POST);
+    end else if (match_written) begin
+      source_select = 3'(SOURCE_WRITTEN);
     end else begin
-      source_select = 2'(SOURCE_ARRAY);
+      source_select = 3'(SOURCE_ARRAY);
     end
   end
 
-  // hold when the S2 register cannot carry the reach
-  assign hold = op_valid & from_merge & (merge_tail | merged_tail[SOURCE_MERGE]);
 
   // select the next S2 register
   logic [PSN_W-1:0] next_base;
@@ -281,6 +305,51 @@ module rcc_slice_merge
     end
   end
 
+  // decide one cycle early whether the next operation must hold, measuring
+  // its reach from the base this cycle loads into the S2 register. A held
+  // operation takes its line from S3 next cycle, so it never holds twice.
+  logic [10:0] reach_ack;
+  logic [10:0] reach_end;
+  logic [6:0] unused_ack_near;
+  logic [6:0] unused_end_near;
+  logic reach_sack;
+  logic reach_jump;
+  logic reach_range;
+  logic reach_beyond;
+  logic hold_next;
+
+  rcc_slice_distance u_reach_ack (
+    .value(next_psn),
+    .value_high_next(next_ack_high_next),
+    .value_high_previous(next_ack_high_previous),
+    .base(next_base),
+    .distance(reach_ack),
+    .near(unused_ack_near)
+  );
+
+  rcc_slice_distance u_reach_end (
+    .value(next_range_end),
+    .value_high_next(next_end_high_next),
+    .value_high_previous(next_end_high_previous),
+    .base(next_base),
+    .distance(reach_end),
+    .near(unused_end_near)
+  );
+
+  assign reach_sack = (next_type == OP_UPDATE) & (next_kind == REQ_KIND_SACK);
+  assign reach_jump = ~reach_ack[10] & (reach_ack > 11'(WINDOW));
+  assign reach_range = ~reach_jump & (next_count != 8'd0) & ~reach_end[10] & (reach_end != 11'd0);
+  assign reach_beyond = reach_sack & (reach_jump | (reach_range & (reach_end > 11'(WINDOW))));
+  assign hold_next = ~hold & op_valid & next_valid & next_match_merge & (next_tail | reach_beyond);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
   // load the S2 register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -306,7 +375,6 @@ module rcc_slice_merge
       merge_posted <= next_posted;
       merge_jump <= next_jump;
       merge_jump_base <= op_jump_base;
-      merge_tail <= next_tail;
       merge_range_start <= next_start;
       merge_range_end <= next_end;
     end

@@ -48,74 +48,18 @@ module rcc_slice_post
 
   localparam int EXTENDED = 2 * WINDOW;
 
-  // mask with the same line's post of one cycle earlier, made in the same frame
-  logic [EXTENDED-1:0] post_after;
-  logic [EXTENDED-1:0] after_previous;
-
-  assign after_previous = advance_prev_frame ? post_after : '1;
-
-  // find the first run of missing PSNs from its start and its end in parallel.
-  // The zeros above the highest received PSN never end inside the window, so a
-  // run without an end is not a hole.
-  logic [EXTENDED-1:0] missing;
-  logic [EXTENDED-1:0] run_starts;
-  logic [EXTENDED-1:0] run_ends;
-
-  assign missing = advance_frame_missing & after_previous;
-  assign run_starts = missing & ~{missing[EXTENDED-2:0], 1'b0};
-  assign run_ends = ~missing & {missing[EXTENDED-2:0], 1'b0};
-
-  logic start_found;
-  logic end_found;
-  logic found;
-  logic [7:0] hole_start;
-  logic [7:0] hole_end;
-
-  rcc_slice_first #(.WIDTH(EXTENDED), .BITS(8)) u_start (
-    .in(run_starts),
-    .found(start_found),
-    .index(hole_start)
-  );
-
-  rcc_slice_first #(.WIDTH(EXTENDED), .BITS(8)) u_end (
-    .in(run_ends),
-    .found(end_found),
-    .index(hole_end)
-  );
-
-  assign found = start_found & end_found;
-
-  // decide the post
-  logic eligible;
-  logic post;
-
-  assign eligible = advance_valid & ((advance_type == OP_UPDATE) | (advance_type == OP_VISIT));
-  assign post = eligible & found & post_enable & (hole_credits != 3'd0);
-
   // keep the posted end when nothing is posted
   logic [7:0] previous_moved;
   logic [6:0] previous_posted;
   logic [6:0] kept_posted;
-  logic [6:0] final_posted;
 
   assign previous_moved = {1'b0, post_posted} - advance_prev_delta;
   assign previous_posted = (advance_prev_same & ~previous_moved[7]) ? previous_moved[6:0] : 7'd0;
   assign kept_posted = (previous_posted > advance_posted) ? previous_posted : advance_posted;
-  // move the posted end from the frame into the line
-  logic [6:0] end_in_line;
 
-  assign end_in_line = hole_end[6:0] - advance_frame_shift;
-  assign final_posted = post ? end_in_line : kept_posted;
-
-  // mark positions at or after the new posted end for the next cycle
-  logic [EXTENDED-1:0] after_end;
+  // mark positions at or after the kept posted end, in the frame
   logic [7:0] kept_in_frame;
   logic [EXTENDED-1:0] below_kept;
-
-  rcc_slice_prefix #(.WIDTH(EXTENDED)) u_after_end (
-    .in(run_ends),
-    .out(after_end)
-  );
 
   assign kept_in_frame = {1'b0, kept_posted} + {1'b0, advance_frame_shift};
 
@@ -123,6 +67,115 @@ module rcc_slice_post
     .value(kept_in_frame),
     .above(below_kept)
   );
+
+  // decide what a found hole needs besides itself
+  logic eligible;
+  logic post_ready;
+
+  assign eligible = advance_valid & ((advance_type == OP_UPDATE) | (advance_type == OP_VISIT));
+  assign post_ready = eligible & post_enable & (hole_credits != 3'd0);
+
+  // search the frame both without and with the mask of the same line's post
+  // of one cycle earlier, made in the same frame, and pick one result at the
+  // end. The mask select then stays off the long search path.
+  logic [EXTENDED-1:0] post_after;
+  logic [1:0] variant_post;
+  logic [6:0] variant_posted [2];
+  logic [EXTENDED-1:0] variant_after [2];
+  logic [PSN_W-1:0] variant_psn [2];
+  logic [7:0] variant_count [2];
+
+  for (genvar variant = 0; variant < 2; variant++) begin : g_variant
+    logic [EXTENDED-1:0] missing;
+    logic [EXTENDED-1:0] run_starts;
+    logic [EXTENDED-1:0] run_ends;
+    logic start_found;
+    logic end_found;
+    logic [7:0] hole_start;
+    logic [7:0] hole_end;
+    logic [EXTENDED-1:0] after_end;
+
+    if (variant == 0) begin : g_plain
+      assign missing = advance_frame_missing;
+    end else begin : g_masked
+      assign missing = advance_frame_missing & post_after;
+    end
+
+    // find the first run of missing PSNs from its start and its end in
+    // parallel. The zeros above the highest received PSN never end inside the
+    // window, so a run without an end is not a hole.
+    assign run_starts = missing & ~{missing[EXTENDED-2:0], 1'b0};
+    assign run_ends = ~missing & {missing[EXTENDED-2:0], 1'b0};
+
+    rcc_slice_first #(.WIDTH(EXTENDED), .BITS(8)) u_start (
+      .in(run_starts),
+      .found(start_found),
+      .index(hole_start)
+    );
+
+    rcc_slice_first #(.WIDTH(EXTENDED), .BITS(8)) u_end (
+      .in(run_ends),
+      .found(end_found),
+      .index(hole_end)
+    );
+
+    assign variant_post[variant] = post_ready & start_found & end_found;
+
+    // move the posted end from the frame into the line
+    logic [6:0] end_in_line;
+    logic unused_end_carry;
+
+    rcc_slice_adder #(.WIDTH(7)) u_end_in_line (
+      .a(hole_end[6:0]),
+      .b(~advance_frame_shift),
+      .carry_in(1'b1),
+      .sum(end_in_line),
+      .carry_out(unused_end_carry)
+    );
+
+    assign variant_posted[variant] = variant_post[variant] ? end_in_line : kept_posted;
+
+    // mark positions at or after the new posted end for the next cycle
+    rcc_slice_prefix #(.WIDTH(EXTENDED)) u_after_end (
+      .in(run_ends),
+      .out(after_end)
+    );
+
+    assign variant_after[variant] = variant_post[variant] ? after_end : ~below_kept;
+
+    // build the hole PSN and count, taking the upper frame bits plus one from S3
+    logic [8:0] psn_low;
+    logic unused_count_carry;
+
+    rcc_slice_adder #(.WIDTH(8)) u_psn_low (
+      .a(advance_frame_base[7:0]),
+      .b(hole_start),
+      .carry_in(1'b0),
+      .sum(psn_low[7:0]),
+      .carry_out(psn_low[8])
+    );
+
+    assign variant_psn[variant] = {psn_low[8] ? advance_frame_step : advance_frame_base[PSN_W-1:8], psn_low[7:0]};
+
+    rcc_slice_adder #(.WIDTH(8)) u_hole_count (
+      .a(hole_end),
+      .b(~hole_start),
+      .carry_in(1'b1),
+      .sum(variant_count[variant]),
+      .carry_out(unused_count_carry)
+    );
+  end
+
+  // pick the variant
+  logic post;
+  logic [6:0] final_posted;
+  logic [PSN_W-1:0] hole_psn;
+  logic [7:0] hole_count;
+
+  assign post = advance_prev_frame ? variant_post[1] : variant_post[0];
+  assign final_posted = advance_prev_frame ? variant_posted[1] : variant_posted[0];
+  assign hole_psn = advance_prev_frame ? variant_psn[1] : variant_psn[0];
+  assign hole_count = advance_prev_frame ? variant_count[1] : variant_count[0];
 
   // build the line word
   always_comb begin
@@ -133,17 +186,9 @@ module rcc_slice_post
     write_line[LINE_POSTED_LSB +: 7] = final_posted;
   end
 
-  // build the hole record, taking the upper frame bits plus one from S3
-  logic [8:0] psn_low;
-  logic [PSN_W-1:0] hole_psn;
-  logic [7:0] hole_count;
+  // post a sweep visit on path 0
   logic [PATH_W-1:0] hole_path;
 
-  assign psn_low = {1'b0, advance_frame_base[7:0]} + {1'b0, hole_start};
-  assign hole_psn = {psn_low[8] ? advance_frame_step : advance_frame_base[PSN_W-1:8], psn_low[7:0]};
-  assign hole_count = hole_end - hole_start;
-
-  // post a sweep visit on path 0
   assign hole_path = (advance_type == OP_VISIT) ? '0 : advance_path;
 
   // count hole credits
@@ -183,7 +228,7 @@ module rcc_slice_post
 
   always_ff @(posedge clk) begin
     if (advance_valid) begin
-      post_after <= post ? after_end : ~below_kept;
+      post_after <= advance_prev_frame ? variant_after[1] : variant_after[0];
       post_set <= advance_set;
       post_way <= advance_way;
       post_base <= advance_base;
