@@ -702,25 +702,26 @@ module rcc_slice
   logic [QPN_W-1:0] s1_evict_qpn;
   assign s1_evict_qpn = qpn_from_index({s1_set, slice_index}, way_tag[s1_evict_way]);
 
-  // update age and dirty
+  // update age and dirty; constant indices keep every reading of the RTL alike
   always_comb begin
     state_age = set_age;
     state_dirty = set_dirty;
-    if (s1_hit) begin
-      state_age[s1_way*2 +: 2] = 2'd0;
-      state_dirty[s1_way] = 1'b1;
-    end
-    if (s1_install) begin
-      state_age[victim_way*2 +: 2] = 2'd0;
-      state_dirty[victim_way] = 1'b0;
-    end
-    if (s1_sweep) begin
-      for (int way = 0; way < WAYS; way++) begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (s1_hit && s1_way == 2'(way)) begin
+        state_age[way*2 +: 2] = 2'd0;
+        state_dirty[way] = 1'b1;
+      end
+      if (s1_install && victim_way == 2'(way)) begin
+        state_age[way*2 +: 2] = 2'd0;
+        state_dirty[way] = 1'b0;
+      end
+      if (s1_sweep) begin
         state_age[way*2 +: 2] = aged[way];
       end
+
       // mark a visited line dirty, since the visit may post
-      if (!sweep_evict && visit_found) begin
-        state_dirty[visit_way] = 1'b1;
+      if (s1_sweep && !sweep_evict && visit_found && visit_way == 2'(way)) begin
+        state_dirty[way] = 1'b1;
       end
     end
   end
@@ -737,10 +738,13 @@ module rcc_slice
 
   always_comb begin
     s1_tag_word = tag_rdata;
-    if (s1_install) begin
-      s1_tag_word[16*victim_way +: 16] = {1'b1, s1_tag, 9'd0};
-    end else begin
-      s1_tag_word[16*sweep_evict_way +: 16] = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (s1_install && victim_way == 2'(way)) begin
+        s1_tag_word[16*way +: 16] = {1'b1, s1_tag, 9'd0};
+      end
+      if (!s1_install && sweep_evict_way == 2'(way)) begin
+        s1_tag_word[16*way +: 16] = '0;
+      end
     end
   end
 
