@@ -1,0 +1,71 @@
+# Flow of one level: ORFS synthesis, then the project's own stages
+
+include $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+include $(PLATFORM_DIR)/config.mk
+
+OUT = $(BUILD_DIR)/$(LEVEL)
+ORFS_RESULTS = $(OUT)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
+export OUT LEVEL
+
+# Each stage keeps its whole output, and a failure stops the flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STAGE = mkdir -p $(OUT)/logs $(OUT)/reports && $(OPENROAD) $(PROJECT_DIR)/flow/$(2) 2>&1 | tee $(OUT)/logs/$(1).log
+
+.PHONY: synth floorplan gpl place timing abstract
+
+# Synthesis
+synth: $(OUT)/1_synth.v
+$(OUT)/1_synth.v: $(VERILOG_FILES) $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+	$(MAKE) -C $(FLOW_HOME) WORK_HOME=$(OUT)/orfs DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(OUT)/orfs/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(OUT)/1_synth_stat.txt
+
+# Floorplan stages, each on the previous database; the taps cut the rows
+# around the macros before the grid draws its rails
+floorplan: $(OUT)/2_6_scan.odb
+$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v $(PROJECT_DIR)/flow/scripts/floorplan.tcl $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+	$(call STAGE,2_1_floorplan,scripts/floorplan.tcl)
+$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(PROJECT_DIR)/flow/$(LEVEL)/macros.tcl
+	$(call STAGE,2_2_macros,$(LEVEL)/macros.tcl)
+$(OUT)/2_3_pins.odb: $(OUT)/2_2_macros.odb $(PROJECT_DIR)/flow/$(LEVEL)/pins.tcl
+	$(call STAGE,2_3_pins,$(LEVEL)/pins.tcl)
+$(OUT)/2_4_taps.odb: $(OUT)/2_3_pins.odb $(PROJECT_DIR)/flow/scripts/taps.tcl
+	$(call STAGE,2_4_taps,scripts/taps.tcl)
+$(OUT)/2_5_pdn.odb: $(OUT)/2_4_taps.odb $(PROJECT_DIR)/flow/$(LEVEL)/pdn.tcl
+	$(call STAGE,2_5_pdn,$(LEVEL)/pdn.tcl)
+$(OUT)/2_6_scan.odb: $(OUT)/2_5_pdn.odb $(PROJECT_DIR)/flow/scripts/scan.tcl
+	$(call STAGE,2_6_scan,scripts/scan.tcl)
+
+# Placement
+gpl: $(OUT)/3_1_global_place.odb
+place: $(OUT)/3_2_detail_place.odb
+$(OUT)/3_1_global_place.odb: $(OUT)/2_6_scan.odb $(PROJECT_DIR)/flow/scripts/global_place.tcl
+	$(call STAGE,3_1_global_place,scripts/global_place.tcl)
+$(OUT)/3_2_detail_place.odb: $(OUT)/3_1_global_place.odb $(PROJECT_DIR)/flow/scripts/detail_place.tcl
+	$(call STAGE,3_2_detail_place,scripts/detail_place.tcl)
+
+# Timing at placement in both modes
+TIMING_DB ?= 3_2_detail_place
+timing: $(OUT)/$(TIMING_DB).odb
+	export MODE=func TIMING_DB=$(TIMING_DB); $(call STAGE,timing_func,scripts/timing.tcl)
+	export MODE=shift TIMING_DB=$(TIMING_DB); $(call STAGE,timing_shift,scripts/timing.tcl)
+
+# Abstract of a placed level: LEF, then one timing view a corner, each in
+# a session of its own
+ABSTRACT_DB ?= 3_2_detail_place
+abstract: $(OUT)/$(DESIGN_NAME).lef $(OUT)/$(DESIGN_NAME)_slow.lib $(OUT)/$(DESIGN_NAME)_typical.lib $(OUT)/$(DESIGN_NAME)_fast.lib
+$(OUT)/$(DESIGN_NAME).lef: $(OUT)/$(ABSTRACT_DB).odb $(PROJECT_DIR)/flow/scripts/abstract.tcl
+	export VIEW=lef ABSTRACT_DB=$(ABSTRACT_DB); $(call STAGE,4_abstract_lef,scripts/abstract.tcl)
+$(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/$(ABSTRACT_DB).odb $(PROJECT_DIR)/flow/scripts/abstract.tcl $(PROJECT_DIR)/flow/$(LEVEL)/func.sdc
+	export VIEW=$* ABSTRACT_DB=$(ABSTRACT_DB); $(call STAGE,4_abstract_$*,scripts/abstract.tcl)
+
+# Any OpenROAD script with this level's settings
+.PHONY: tcl
+tcl:
+	$(OPENROAD) $(SCRIPT)

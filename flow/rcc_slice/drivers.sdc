@@ -1,0 +1,4 @@
+# Slice port drivers
+
+# Drive every input as a top buffer next to the slice pin would
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

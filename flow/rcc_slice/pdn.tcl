@@ -1,0 +1,34 @@
+# Slice power grid
+
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+load_stage $::env(OUT)/2_4_taps.odb
+
+# Connect the supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Draw rails on M1 and M2 and straps on M5 and M6, with the supply pins on M6
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the SRAM supply pins: upright ones to the M5 straps, turned ones to the M6 straps
+define_pdn_grid -name upright_srams -macro -orient {R0 R180 MX MY} -halo {2 2 2 2} -voltage_domains CORE -default
+add_pdn_connect -grid upright_srams -layers {M4 M5}
+define_pdn_grid -name turned_srams -macro -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2} -voltage_domains CORE -default
+add_pdn_connect -grid turned_srams -layers {M4 M6}
+
+pdngen
+
+# Check that each supply net reaches its pins and every instance
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_5_pdn

@@ -1,0 +1,60 @@
+# Top level settings
+
+export DESIGN_NAME = rcc_top
+export DESIGN_NICKNAME = rcc_top
+export PLATFORM = asap7
+
+# Synthesis: the slices are hardened apart and stay black boxes here
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(PROJECT_DIR)/flow/rcc_top/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rcc_slice
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/rcc_top/synth_blackbox.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+# Map adders to plain gates and let ABC map for delay, as in the slice
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Memories and the slice abstract
+export TOP_MACROS = fakeregfile_128x64 fakeram7_64x256
+export SLICE_VIEWS = $(BUILD_DIR)/rcc_slice
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_VIEWS)/rcc_slice.lef
+# The slice SRAM views stay listed because their wrappers are read with the RTL
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS) fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export BLOCK_LIBS = $(SLICE_VIEWS)/rcc_slice_slow.lib
+
+# Floorplan: four slices, channels, strips and the west end make about
+# 6 to 1, with the core 1.08 um inside the die
+export DIE_WIDTH = 874.0
+export DIE_HEIGHT = 146.0
+export CORE_MARGIN = 1.08
+
+# Slices in one row, all R0, after an 80 um west end. Each x is a multiple
+# of the 48 nm M5 pitch, so that the slice pins stay on the top's tracks;
+# the channels are 11.968 um.
+export SLICE_X = 80.016 279.984 479.952 679.920
+export SLICE_Y = 16.0
+export MACRO_HALO = 2.0
+
+# Units held in the west end, beside the AXI4 pins and the victim SRAM
+export WEST_END_UNITS = u_victim_buffer u_axi_master u_fill_engine u_sweep
+
+# Pins
+export PIN_LAYER_NS = M5
+export PIN_LAYER_WE = M4
+
+# Power grid: supply pins on the M9 mesh
+export SUPPLY_PIN_LAYER = M9
+
+# Scan
+export SCAN_CHAINS = 4
+
+# Placement: packed closer than the stock density, which spread the
+# west-end logic thin and stretched its paths
+export PLACE_DENSITY = 0.70
+
+# Routing: M8 and M9 carry power alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

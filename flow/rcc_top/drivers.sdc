@@ -1,0 +1,4 @@
+# Top port drivers
+
+# Drive every input through a 4x buffer, as the neighbouring blocks do
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

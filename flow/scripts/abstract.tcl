@@ -1,0 +1,31 @@
+# Slice abstract: outline and pins, or the timing view of one corner
+
+set view $::env(VIEW)
+source $::env(PLATFORM_TCL)
+
+# Read only this corner's views, so that no other corner leaks into the model
+set corner_libs(slow) $::env(WC_NLDM_LIB_FILES)
+set corner_libs(typical) $::env(TC_NLDM_LIB_FILES)
+set corner_libs(fast) $::env(BC_NLDM_LIB_FILES)
+if {$view ne "lef"} {
+  foreach lib [concat $corner_libs($view) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+}
+read_db $::env(OUT)/$::env(ABSTRACT_DB).odb
+
+# Write the outline, pins and obstructions
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef
+  exit
+}
+
+# Write the timing view from the functional constraints alone: no derates,
+# which the level above applies, and no port drivers, which
+# write_timing_model would count into every arc
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(PROJECT_DIR)/flow/$::env(LEVEL)/func.sdc
+estimate_parasitics -placement
+write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) \
+  $::env(OUT)/$::env(DESIGN_NAME)_$view.lib
+puts "Abstract: $::env(DESIGN_NAME)_$view.lib written"

@@ -1,0 +1,28 @@
+run,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,record
+synthesis_1,rcc_slice,synthesis,,,,,,,47873,6131.7,,17.5,synthesis_1.rst
+synthesis_1,rcc_top,synthesis,,,,,,,43987,5981.5,,9.9,synthesis_1.rst
+slice_placement_1,rcc_slice,detailed placement,func,-160.1,-492440.3,36.3,,,49877,6970.3,48.5,13.2,slice_placement_1.rst
+slice_placement_1,rcc_slice,detailed placement,shift,6216.8,0.0,36.3,,,49877,6970.3,48.5,13.2,slice_placement_1.rst
+slice_placement_2,rcc_slice,detailed placement,func,-168.3,-488395.4,36.0,,,49947,6976.1,45.9,13.0,slice_placement_2.rst
+slice_placement_2,rcc_slice,detailed placement,shift,6195.0,0.0,36.0,,,49947,6976.1,45.9,13.0,slice_placement_2.rst
+synthesis_3,rcc_slice,synthesis,,,,,,,44477,5765.1,,18.6,slice_placement_3.rst
+synthesis_3,rcc_top,synthesis,,,,,,,43725,5967.4,,11.0,top_placement_1.rst
+slice_placement_3,rcc_slice,detailed placement,func,-231.1,-863011.3,36.1,,,47493,6713.1,46.7,12.8,slice_placement_3.rst
+slice_placement_3,rcc_slice,detailed placement,shift,6139.8,0.0,36.1,,,47493,6713.1,46.7,12.8,slice_placement_3.rst
+slice_placement_3b,rcc_slice,detailed placement,func,-178.3,-456431.1,36.2,,,47732,6687.3,46.5,14.1,slice_placement_3.rst
+slice_placement_3b,rcc_slice,detailed placement,shift,6175.9,0.0,36.2,,,47732,6687.3,46.5,14.1,slice_placement_3.rst
+top_placement_1,rcc_top,detailed placement,func,-295.1,-728280.5,33.9,,,48698,7386.9,,6.8,top_placement_1.rst
+top_placement_1,rcc_top,detailed placement,shift,1055.4,0.0,33.9,,,48698,7386.9,,6.8,top_placement_1.rst
+top_placement_2,rcc_top,detailed placement,func,-271.3,-355392.8,34.2,,,46734,7122.1,,6.8,top_placement_2.rst
+top_placement_2,rcc_top,detailed placement,shift,1061.5,0.0,34.2,,,46734,7122.1,,6.8,top_placement_2.rst
+synthesis_4,rcc_slice,synthesis,,,,,,,48320,6284.3,,15.2,slice_placement_4.rst
+synthesis_4,rcc_top,synthesis,,,,,,,43604,5948.8,,11.0,top_placement_3.rst
+ci_4,rcc_slice,global placement,,,,,,,,6940.0,48.3,,slice_placement_4.rst
+slice_placement_4,rcc_slice,detailed placement,func,-2.5,-16.1,36.3,,,48371,6968.9,44.9,10.6,slice_placement_4.rst
+slice_placement_4,rcc_slice,detailed placement,shift,6108.2,0.0,36.3,,,48371,6968.9,44.9,10.6,slice_placement_4.rst
+top_placement_3,rcc_top,detailed placement,func,-469.6,-1294967.0,34.1,,,46352,7059.4,,6.8,top_placement_3.rst
+top_placement_3,rcc_top,detailed placement,shift,1061.6,0.0,34.1,,,46352,7059.4,,6.8,top_placement_3.rst
+top_placement_3_d70,rcc_top,detailed placement,func,-155.2,-349489.1,33.4,,,45833,6986.0,,7.1,top_placement_3.rst
+top_placement_3_d70,rcc_top,detailed placement,shift,1061.7,0.0,33.4,,,45833,6986.0,,7.1,top_placement_3.rst
+top_placement_3_d80,rcc_top,detailed placement,func,-193.0,-446214.4,33.7,,,45593,6958.5,,6.8,top_placement_3.rst
+top_placement_3_d80,rcc_top,detailed placement,shift,1060.9,0.0,33.7,,,45593,6958.5,,6.8,top_placement_3.rst
