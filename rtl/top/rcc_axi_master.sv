@@ -78,6 +78,7 @@ module rcc_axi_master
   logic wb_take;
   logic aw_took;
   logic strobe_on;
+  logic [AXI_ADDR_W-1:4] fabric_base;
   logic [5:0] fabric_reads_out;
   logic [7:0] fabric_writes_out;
   logic ar_handshake;
@@ -157,6 +158,13 @@ module rcc_axi_master
     end
   end
 
+  // copy the context base into the fabric domain
+  // The base changes only while no burst is outstanding, so the copy gives both address adders a
+  // full fabric cycle instead of a core-to-fabric transfer.
+  always_ff @(posedge fabric_clk) begin
+    fabric_base <= ctx_base;
+  end
+
   // load the read address channel
   assign ar_take = ar_offer_valid & (~axi_arvalid | axi_arready) & ~hold;
 
@@ -174,7 +182,7 @@ module rcc_axi_master
       if (ar_take) begin
         axi_arvalid <= 1'b1;
         axi_arid <= {3'd0, ar_offer_id};
-        axi_araddr <= {ctx_base + {20'd0, ar_offer_qpn}, 4'd0};
+        axi_araddr <= {fabric_base + {20'd0, ar_offer_qpn}, 4'd0};
         axi_arlen <= 8'd0;
         axi_arsize <= 3'd4;
         axi_arburst <= 2'd1;
@@ -205,7 +213,7 @@ module rcc_axi_master
       if (wb_take) begin
         axi_awvalid <= 1'b1;
         axi_awid <= {1'b0, wb_slot};
-        axi_awaddr <= {ctx_base + {20'd0, wb_qpn}, 4'd0};
+        axi_awaddr <= {fabric_base + {20'd0, wb_qpn}, 4'd0};
         axi_awlen <= 8'd0;
         axi_awsize <= 3'd4;
         axi_awburst <= 2'd1;

@@ -87,6 +87,7 @@ module rcc_fill_engine
   logic [SLICES-1:0] credit_back;
   logic [1:0] fill_credits [SLICES];
   logic lookup_last;
+  logic evict_last;
   logic [SLICES-1:0] lookup_use;
   logic [SLICES-1:0] miss_restore;
   logic [SLICES-1:0] read_use;
@@ -168,7 +169,7 @@ module rcc_fill_engine
     assign head_complete[s] = (buffer_used[s] != '0) & (head_last[s] | ((buffer_used[s] >= 2) & next_last[s]));
 
     // a fill request needs the lookup token and the slice's fill credit; an eviction needs both beats and room
-    assign eligible[s] = head_complete[s] & (head_is_evict[s] ? insert_ready : (~lookup_last & (fill_credits[s] != 2'd0) & ~read_use[s]));
+    assign eligible[s] = head_complete[s] & (head_is_evict[s] ? insert_ready : (~lookup_last & ~evict_last & (fill_credits[s] != 2'd0) & ~read_use[s]));
     assign pop_count[s] = pick[s] ? (head_last[s] ? 2'd1 : 2'd2) : 2'd0;
 
     always_ff @(posedge clk) begin
@@ -251,6 +252,16 @@ module rcc_fill_engine
       lookup_last <= 1'b0;
     end else begin
       lookup_last <= lookup_valid;
+    end
+  end
+
+  // The victim buffer holds an eviction a cycle before its search stage, so hold a fill request
+  // picked right after an eviction for one cycle. Its lookup then finds the evicted line.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_last <= 1'b0;
+    end else begin
+      evict_last <= pick_evict;
     end
   end
 

@@ -248,6 +248,21 @@ module rcc_retransmit_queue
   assign grant_resp = arbiter_resp & output_free;
 
   logic [RTX_W-1:0] resp_stored;
+  logic [RTX_W-1:0] next_word;
+  logic next_any;
+
+  // choose the next word before rtx_ready arrives, so that rtx_ready drives only the load enable
+  always_comb begin
+    if (arbiter_grant[0]) begin
+      next_word = queue_word[0];
+    end else if (arbiter_grant[1]) begin
+      next_word = queue_word[1];
+    end else begin
+      next_word = resp_stored;
+    end
+  end
+
+  assign next_any = (arbiter_grant != 2'b00) | arbiter_resp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -262,16 +277,16 @@ module rcc_retransmit_queue
         resp_held <= 1'b1;
       end
       if (output_free) begin
-        rtx_valid <= queue_grant[0] | queue_grant[1] | grant_resp;
+        rtx_valid <= next_any;
+      end
+      if (output_free && next_any) begin
+        rtx_data <= next_word;
       end
       if (queue_grant[0]) begin
-        rtx_data <= queue_word[0];
         output_turn <= 2'd1;
       end else if (queue_grant[1]) begin
-        rtx_data <= queue_word[1];
         output_turn <= 2'd2;
       end else if (grant_resp) begin
-        rtx_data <= resp_stored;
         output_turn <= 2'd0;
       end
     end

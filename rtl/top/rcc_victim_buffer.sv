@@ -59,6 +59,11 @@ module rcc_victim_buffer
   logic [SLOTS-1:0] slot_done;
   logic [WORDS-1:0] word_ordered;
 
+  // eviction register
+  logic eviction_valid;
+  logic [QPN_W-1:0] eviction_qpn;
+  logic [LINE_W-1:0] eviction_line;
+
   // word ring
   logic [5:0] head;
   logic [5:0] tail;
@@ -110,10 +115,36 @@ module rcc_victim_buffer
   logic wb_take_now;
   logic write_accept;
 
-  // stage A, take an insert or a lookup
+  // register each eviction
+
+  // The slot store fans out to every slot, so an accepted eviction waits here a cycle before
+  // stage A writes it. Ready therefore looks one cycle ahead and allows for the held eviction.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eviction_valid <= 1'b0;
+    end else begin
+      eviction_valid <= insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_valid) begin
+      eviction_qpn <= insert_qpn;
+      eviction_line <= insert_line;
+    end
+  end
+
+  always_comb begin
+    if (eviction_valid) begin
+      insert_ready = (staging_lines == 2'd0);
+    end else begin
+      insert_ready = ((staging_lines == 2'd0) & (words_used != WORDS[6:0])) | ((staging_lines == 2'd1) & (staging_wait < 4'd14));
+    end
+  end
+
+  // stage A, take an eviction or a lookup
 
   assign insert_slot = {tail, staging_lines[0]};
-  assign insert_ready = ((staging_lines == 2'd0) & (words_used != WORDS[6:0])) | ((staging_lines == 2'd1) & ~staging_due);
 
   for (genvar h = 0; h < 2; h++) begin : g_staging
     logic gated_clk;
@@ -121,13 +152,13 @@ module rcc_victim_buffer
 
     rcc_clock_gate u_gate (
       .clk(clk),
-      .enable(insert_valid && insert_slot[0] == h[0]),
+      .enable(eviction_valid && insert_slot[0] == h[0]),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= insert_line;
+      stored <= eviction_line;
     end
 
     assign staging_line[h] = stored;
@@ -137,14 +168,14 @@ module rcc_victim_buffer
     if (rst) begin
       search_valid <= 1'b0;
     end else begin
-      search_valid <= insert_valid | lookup_valid;
+      search_valid <= eviction_valid | lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (insert_valid) begin
+    if (eviction_valid) begin
       search_insert <= 1'b1;
-      search_qpn <= insert_qpn;
+      search_qpn <= eviction_qpn;
       search_slot <= insert_slot;
     end else if (lookup_valid) begin
       search_insert <= 1'b0;
@@ -314,8 +345,8 @@ module rcc_victim_buffer
     logic taken_here;
     logic done_here;
 
-    assign insert_here = insert_valid & (insert_slot == i[6:0]);
-    assign partner_clear = insert_valid & (staging_lines == 2'd0) & (i % 2 == 1) & (tail == i[6:1]);
+    assign insert_here = eviction_valid & (insert_slot == i[6:0]);
+    assign partner_clear = eviction_valid & (staging_lines == 2'd0) & (i % 2 == 1) & (tail == i[6:1]);
     assign lone_here = lone_write & (i % 2 == 1) & (tail == i[6:1]);
     assign free_here = head_free & (head == i[6:1]);
     assign hit_here = result_take & (result_slot == i[6:0]);
@@ -332,7 +363,7 @@ module rcc_victim_buffer
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= insert_qpn;
+      stored <= eviction_qpn;
     end
 
     assign cam_qpn[i] = stored;
@@ -410,7 +441,7 @@ module rcc_victim_buffer
         staging_lines <= 2'd0;
       end
 
-      if (insert_valid) begin
+      if (eviction_valid) begin
         staging_lines <= staging_lines + 2'd1;
         if (staging_lines == 2'd0) begin
           word_ordered[tail] <= 1'b0;
@@ -436,8 +467,8 @@ module rcc_victim_buffer
       if (head_free) begin
         head <= head + 6'd1;
       end
-      words_used <= words_used + {6'd0, insert_valid && staging_lines == 2'd0} - {6'd0, head_free};
-      slots_used <= slots_used + {7'd0, insert_valid}
+      words_used <= words_used + {6'd0, eviction_valid && staging_lines == 2'd0} - {6'd0, head_free};
+      slots_used <= slots_used + {7'd0, eviction_valid}
                     - {7'd0, head_free & slot_valid[{head, 1'b0}]}
                     - {7'd0, head_free & slot_valid[{head, 1'b1}]};
 
