@@ -385,6 +385,11 @@ module rcc_slice
   );
 
   // S1 register. A miss leaves S1 for the miss queue even while S1 holds.
+  // S1 outcome, used by the front stall
+  logic s1_update;
+  logic s1_hit;
+  logic s1_miss;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -544,9 +549,6 @@ module rcc_slice
                       | (evict_later_valid[2] & (evict_later_qpn[2] == s1_qpn));
 
   // decide hit or miss
-  logic s1_update;
-  logic s1_hit;
-  logic s1_miss;
 
   assign s1_update = s1_valid & (s1_type == OP_UPDATE);
   assign s1_hit = s1_update & (s1_replay | ((|tag_match) & ~lookup_hit & ~evict_hazard));
@@ -845,15 +847,19 @@ module rcc_slice
 
   // step k holds ack_high + k - 1
   for (genvar step = 0; step < 5; step++) begin : g_step
+    localparam logic [PSN_W-9:0] STEP_OFFSET = (step == 0) ? '1 : step - 1;
+    logic [PSN_W-9:0] step_sum;
     logic unused_carry;
 
     rcc_slice_adder #(.WIDTH(PSN_W-8)) u_step (
       .a(ack_high),
-      .b((step == 0) ? '1 : (PSN_W-8)'(step - 1)),
+      .b(STEP_OFFSET),
       .carry_in(1'b0),
-      .sum(ack_high_step[step]),
+      .sum(step_sum),
       .carry_out(unused_carry)
     );
+
+    assign ack_high_step[step] = step_sum;
   end
 
   logic [2:0] first_step;
