@@ -63,3 +63,6 @@ check-floorplan:
 .PHONY: ci-flow
 ci-flow:
 	BUILD=$(BUILD) scripts/ci_flow.sh
+
+# Own checks
+include checks.mk

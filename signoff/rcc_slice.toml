@@ -36,6 +36,15 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# SRAMs of the top, which the bench around the slice holds
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 # Scan flops are swapped in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
