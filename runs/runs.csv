@@ -26,3 +26,5 @@ top_placement_3_d70,rcc_top,detailed placement,func,-155.2,-349489.1,33.4,,,4583
 top_placement_3_d70,rcc_top,detailed placement,shift,1061.7,0.0,33.4,,,45833,6986.0,,7.1,top_placement_3.rst
 top_placement_3_d80,rcc_top,detailed placement,func,-193.0,-446214.4,33.7,,,45593,6958.5,,6.8,top_placement_3.rst
 top_placement_3_d80,rcc_top,detailed placement,shift,1060.9,0.0,33.7,,,45593,6958.5,,6.8,top_placement_3.rst
+top_placement_4,rcc_top,detailed placement,func,-13.1,-44.8,33.7,,,45785,7013.3,,6.1,top_placement_4.rst
+top_placement_4,rcc_top,detailed placement,shift,1042.7,0.0,35.0,,,45785,7013.3,,6.1,top_placement_4.rst
