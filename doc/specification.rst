@@ -744,6 +744,12 @@ AXI4 (fabric_clk)           1,220 ps        935 ps, each way
 S4 must keep at least 150 ps of setup slack at SS in the base revision,
 because ECO 1 adds its threshold compare there.
 
+At placement the slice meets setup within 2.5 ps (``runs/slice_placement_4.rst``)
+and the top within 13.1 ps (``runs/top_placement_4.rst``), both estimates from
+placement parasitics and ideal clocks. S4 keeps only about 38 ps, measured in a
+placement of the slice during its timing change and not recorded as a run, so
+the 150 ps margin is not met yet.
+
 Scan
 ----
 
