@@ -15,7 +15,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rcc_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256"],
   "platform": "asap7",
   "flow": {
     "config": "flow/rcc_slice/config.mk",
