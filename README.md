@@ -66,7 +66,7 @@ for the protocol models.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | The test command: sign-off lock, design and bench of both levels and mutants of the top, beside the flow through the slice's global placement with the floorplan check and early sign-off of both levels | about 40 minutes |
+| `make ci` | The test command: sign-off lock, design and bench of both levels and mutants of the top, beside the flow through the slice's global placement with the floorplan check and early sign-off of both levels | about 25 minutes on 15 cores (the flow on 8 threads, sign-off on 6) |
 | `make slice-place`, `make slice-abstract`, `make top-place` | Synthesis and placement of each level, each stage saving a database under `build/` | about 8, 2 and 10 minutes on 8 threads |
 | `make slice-timing`, `make top-timing` | Setup and hold at placement in both modes | under a minute each |
 | `make model` | Both Murphi models, outside CI | about 4 minutes on 2 threads |
