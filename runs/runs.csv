@@ -28,3 +28,6 @@ top_placement_3_d80,rcc_top,detailed placement,func,-193.0,-446214.4,33.7,,,4559
 top_placement_3_d80,rcc_top,detailed placement,shift,1060.9,0.0,33.7,,,45593,6958.5,,6.8,top_placement_3.rst
 top_placement_4,rcc_top,detailed placement,func,-13.1,-44.8,33.7,,,45785,7013.3,,6.1,top_placement_4.rst
 top_placement_4,rcc_top,detailed placement,shift,1042.7,0.0,35.0,,,45785,7013.3,,6.1,top_placement_4.rst
+synthesis_5,rcc_slice,synthesis,,,,,,,49483,12799.8,,,slice_clock_tree_2.rst
+slice_route_1,rcc_slice,clock tree repair,func,-10.0,,11.7,,,56050,,,,slice_clock_tree_2.rst
+slice_route_1,rcc_slice,global route,func,-4.9,-38.8,5.0,0,,56526,,,,slice_clock_tree_2.rst

@@ -11,8 +11,7 @@ global_connect
 # Route
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-detailed_route -output_drc $::env(OUT)/reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(OUT)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 check_supplies
 
