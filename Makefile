@@ -112,3 +112,4 @@ signoff:
 include checks.mk
 include tests/scan/scan.mk
 include checks/own.mk
+include tests/misses/misses.mk

@@ -79,9 +79,9 @@ $(OUT)/6_final.gds: $(OUT)/6_final.odb $(BLOCK_GDS)
 	  --output $(OUT)/klayout/layout.lyt --lef-files $(OUT)/klayout/tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --reference-dir $(OUT) --map-files $(wildcard $(PLATFORM_DIR)/*map)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def \
-	  -rd in_files="$(GDS_LAYOUTS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(OUT)/klayout/layout.lyt \
+	  -rd in_files="$(GDS_LAYOUTS)" -rd seal_file="" -rd out_file=$(OUT)/6_final.tmp.gds -rd tech_file=$(OUT)/klayout/layout.lyt \
 	  -rd layer_map=$(GDS_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(OUT)/logs/6_gds.log
-	mv $@.tmp $@
+	mv $(OUT)/6_final.tmp.gds $@
 
 # Timing at placement in both modes
 TIMING_DB ?= 3_2_detail_place

@@ -93,6 +93,8 @@ module rcc_tb;
   bit hole_log_on = 1'b0;
   int hole_log_qpn[$];
   int hole_log_path[$];
+  psn_t hole_log_psn[$];
+  longint hole_log_cycle[$];
 
   // Generate core_clk from the run's period and fabric_clk at half its rate, rising together.
   // Delays are written in picoseconds so that they hold under any time unit.
@@ -263,6 +265,8 @@ module rcc_tb;
           if (hole_log_on) begin
             hole_log_qpn.push_back(qpn);
             hole_log_path.push_back(int'(rtx_data[13:8]));
+            hole_log_psn.push_back(rtx_data[45:22]);
+            hole_log_cycle.push_back(cycle);
           end
           if (rtx_data[7:0] != '0 || count < 1 || count > WINDOW) begin
             model.error($sformatf("hole record %h malformed", rtx_data));
@@ -2112,6 +2116,8 @@ module rcc_tb;
     evicted_cycle.delete();
     hole_log_qpn.delete();
     hole_log_path.delete();
+    hole_log_psn.delete();
+    hole_log_cycle.delete();
     hole_log_on = 1'b1;
     requested = cycle;
     config_write(int'(CFG_TARGET_TOP), TOP_REG_SWEEP_INTERVAL, 8);
@@ -2280,6 +2286,123 @@ module rcc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Listed misses
+
+  // Hole credit loop: twelve updates of one line in consecutive cycles, each leaving a new
+  // one-packet hole, so that every post must find the credit of the post four earlier
+  task automatic test_hole_credit_loop();
+    localparam int BURST = 12;
+    localparam int LOOP_LIMIT = 4;
+    int qpn;
+    int group[$];
+    int loop;
+    int gap;
+    int deferred;
+    int offset;
+    int carrier;
+    int carriers[$];
+    string note;
+    longint accepted[$];
+    longint sack_count;
+    psn_t base;
+    start_run();
+    config_write(int'(CFG_TARGET_TOP), TOP_REG_CONTROL, 0);
+    wait_quiet();
+
+    // Read the slice status to wait out its tag clear, which holds back SACKs where the quiet check cannot see them.
+    config_expect(0, SLICE_REG_STATUS, 32'd1, 32'd1);
+    config_wait();
+    qpn = qpn_at(0, 80, 44);
+    group.push_back(qpn);
+    warm(group);
+
+    // Deferred holes are posted by later updates of the line, which the model's exact order does not allow for.
+    model.exact_holes = 1'b0;
+
+    // queue the burst on a clean line
+    base = clean_base(qpn);
+    push_sack(sack_record(qpn, 0, base, '0, 0));
+    wait_quiet(10);
+    $display("cycle %0d: %0d updates of qpn %0d (slice %0d) in consecutive cycles, %0d hole credits",
+             cycle, BURST, qpn, slice_of(qpn), HOLE_CREDITS);
+    hole_log_qpn.delete();
+    hole_log_path.delete();
+    hole_log_psn.delete();
+    hole_log_cycle.delete();
+    hole_log_on = 1'b1;
+    sack_count = sack_accepted;
+    for (int k = 0; k < BURST; k++) begin
+      push_sack(sack_record(qpn, k + 1, base, base + psn_t'(2 * k + 1), 1));
+    end
+
+    // note the acceptance cycle of each update
+    while (accepted.size() < BURST) begin
+      cycles(1);
+      if (sack_accepted != sack_count) begin
+        accepted.push_back(cycle);
+        sack_count = sack_accepted;
+      end
+      if (cycle > progress_cycle + 200) begin
+        break;
+      end
+    end
+    wait_quiet(40);
+    hole_log_on = 1'b0;
+
+    // report each hole with the update that carried it
+    deferred = 0;
+    foreach (hole_log_qpn[i]) begin
+      if (hole_log_qpn[i] != qpn) begin
+        continue;
+      end
+      offset = psn_diff(hole_log_psn[i], base);
+      carrier = hole_log_path[i] - 1;
+      carriers.push_back(carrier);
+      note = "";
+      if (carrier != offset / 2) begin
+        deferred++;
+        note = " (deferred)";
+      end
+      $display("cycle %0d: hole at offset %0d of update %0d, carried by update %0d%s", hole_log_cycle[i], offset,
+               offset / 2, carrier, note);
+    end
+    deferred += BURST - carriers.size();
+    $display("cycle %0d: %0d of %0d holes posted during the burst, %0d deferred", cycle, carriers.size(), BURST, deferred);
+
+    // The loop is only seen when the updates came in consecutive cycles.
+    if (accepted.size() != BURST || accepted[$] - accepted[0] != BURST - 1) begin
+      model.error($sformatf("the burst took %0d cycles to accept %0d of %0d updates, not consecutive cycles",
+                            accepted.size() > 0 ? accepted[$] - accepted[0] + 1 : 0, accepted.size(), BURST));
+    end
+
+    // Measure the loop in updates from each post to the post four later, which reuses its credit. The updates
+    // are one cycle apart, so this is the loop in cycles. The retransmit port is not used for this, because the
+    // first hole takes a shorter way through the top's queue than the holes right behind it.
+    loop = 0;
+    for (int i = 0; i + HOLE_CREDITS < carriers.size(); i++) begin
+      gap = carriers[i + HOLE_CREDITS] - carriers[i];
+      if (gap > loop) begin
+        loop = gap;
+      end
+    end
+    $display("FIGURE hole_credit_loop_cycles %0d", loop);
+    if (carriers.size() <= HOLE_CREDITS) begin
+      model.error($sformatf("only %0d holes posted, too few to measure the loop", carriers.size()));
+    end else if (loop > LOOP_LIMIT || deferred > 0) begin
+      $display("FAIL hole credit loop %0d cycles, the specification gives %0d: %0d of %0d holes in the burst deferred",
+               loop, LOOP_LIMIT, deferred, BURST);
+      model.error($sformatf("hole credit loop %0d cycles", loop));
+    end else begin
+      $display("cycle %0d: hole credit loop %0d cycles, no hole deferred", cycle, loop);
+    end
+
+    // post what was deferred and compare the counters
+    drain_holes();
+    flush(group);
+    audit();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2347,6 +2470,7 @@ module rcc_tb;
       "review": test_review();
       "fill_burst": test_fill_burst();
       "corners": test_corners();
+      "hole_credit_loop": test_hole_credit_loop();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2364,6 +2488,11 @@ module rcc_tb;
     if (model.errors != 0) begin
       $display("%0d errors", model.errors);
       $display("BENCH FAIL");
+
+      // End a listed miss with a nonzero status for its make target. Sign-off judges its own runs by the last line.
+      if (test_name == "hole_credit_loop") begin
+        $fatal(1, "run %s failed", test_name);
+      end
     end else begin
       $display("BENCH PASS");
     end
