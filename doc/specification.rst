@@ -606,9 +606,11 @@ there. It is wider than the planned 48 um because these units need about
 4,800 um2 of cells beside the victim SRAM (``runs/top_placement_1.rst``). The
 victim SRAM stands next to slice 0, pins facing west towards the AXI4 master.
 The south strip (y 0 to 16 um) holds the notice ingress, the retransmit queue
-and output, and the memreq merge. The two retransmit SRAMs lie along it under
-the channels between slices 0 and 1 and between slices 2 and 3, pins facing
-north. The north strip (y 137 to 146 um) holds the SACK ingress,
+and output, and the memreq merge. The two retransmit SRAMs stand upright in
+the channels between slices 0 and 1 and between slices 2 and 3, just above
+the strip, pins facing west, with 1.8 um to the slice on each side. Laid
+along the strip on their sides, as first planned, their M4 pins crossed the
+M4 tracks and had no clean router access (``runs/slice_route_1.rst``). The north strip (y 137 to 146 um) holds the SACK ingress,
 configuration, the request distribution and the fill return.
 
 Slice outline
@@ -618,8 +620,9 @@ W0 and W1 stand upright (84 um) at the west end facing east, W2 and W3 at the
 east end facing west. A 5 um channel in front of W0 and W3, kept free of
 cells, lets their buses pass over W1 and W2 on M5 and M6, so each end takes
 16.72 + 5 + 16.72 = 38.4 um. The centre between them holds the merge logic,
-where the four way buses meet, with the tag SRAM along its north edge and the
-miss queue along its south edge, both turned so their pins face the centre.
+where the four way buses meet, with the tag SRAM at its north end and the
+miss queue at its south end, both upright with their pins facing west,
+since the SRAMs' pins have no clean router access with the macro turned.
 Slice pins sit over the centre.
 
 The outline is set by the cell area, not by the SRAMs. Utilization is

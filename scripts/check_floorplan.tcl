@@ -134,8 +134,8 @@ foreach inst $macros {
   switch $master {
     fakeram_256x128 { set wanted [expr {$west ? "MY" : "R0"}] }
     fakeram_256x64 { set wanted R0 }
-    fakeregfile_64x64 { set wanted R270 }
-    fakeregfile_128x64 { set wanted R270 }
+    fakeregfile_64x64 { set wanted R0 }
+    fakeregfile_128x64 { set wanted R0 }
     fakeram7_64x256 { set wanted R0 }
     rcc_slice { set wanted R0 }
     default { set wanted "?" }

@@ -53,10 +53,12 @@ set tag_width [expr {[$tag_master getWidth] / double($units)}]
 set tag_height [expr {[$tag_master getHeight] / double($units)}]
 place_on_tracks [lindex $tag 0] [expr {$centre_x - $tag_width / 2}] [expr {$core_uy - $tag_height - 0.1}] R0
 
-# Lay the miss queue along the centre's south edge, pins facing north
+# Stand the miss queue at the south end of the centre, pins facing west.
+# Laid on its side (R270), its M4 pins ran across the M4 tracks, and the
+# router left 730 violations on them after 64 passes
 set miss_master [[ord::get_db] findMaster fakeregfile_64x64]
-set miss_length [expr {[$miss_master getHeight] / double($units)}]
-place_on_tracks [lindex $miss 0] [expr {$centre_x - $miss_length / 2}] $core_ly R270
+set miss_width [expr {[$miss_master getWidth] / double($units)}]
+place_on_tracks [lindex $miss 0] [expr {$centre_x - $miss_width / 2}] $core_ly R0
 
 # Keep cells out of the channels in front of W0 and W3, which carry their
 # buses past W1 and W2; the macro halos are cut with the taps

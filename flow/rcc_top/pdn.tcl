@@ -33,11 +33,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells rcc_slice -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Join the SRAM supply pins: upright ones to the M5 straps, turned ones to the M6 straps
-define_pdn_grid -name upright_srams -macro -cells fakeram7_64x256 -orient {R0 R180 MX MY} -halo {2 2 2 2} -voltage_domains CORE
+# Join the SRAM supply pins, all upright, to the M5 straps
+define_pdn_grid -name upright_srams -macro -cells {fakeram7_64x256 fakeregfile_128x64} -orient {R0 R180 MX MY} -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid upright_srams -layers {M4 M5}
-define_pdn_grid -name turned_srams -macro -cells fakeregfile_128x64 -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_connect -grid turned_srams -layers {M4 M6}
 
 pdngen
 

@@ -13,11 +13,16 @@ proc macros_of {master} {
 
 # Stop the flow when a macro lies outside the core, off the manufacturing
 # grid, unfixed, or over another macro or its keep-out
-proc check_macros {halo} {
+# Macros may stand closer than the halo to each other only down to gap um
+# (a channel SRAM between two slices)
+proc check_macros {halo {gap ""}} {
+  if {$gap eq ""} {
+    set gap $halo
+  }
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
-  set halo_dbu [expr {round($halo * $units)}]
+  set halo_dbu [expr {round($gap * $units)}]
   set core [$block getCoreArea]
   set macros {}
   foreach inst [$block getInsts] {
@@ -46,7 +51,7 @@ proc check_macros {halo} {
       set near [$other getBBox]
       if {[$box xMin] < [$near xMax] + $halo_dbu && [$near xMin] < [$box xMax] + $halo_dbu &&
           [$box yMin] < [$near yMax] + $halo_dbu && [$near yMin] < [$box yMax] + $halo_dbu} {
-        puts "Macro $name comes within $halo um of [$other getName]"
+        puts "Macro $name comes within $gap um of [$other getName]"
         incr faults
       }
     }
