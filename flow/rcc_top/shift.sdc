@@ -46,9 +46,3 @@ set_input_delay {*}$scan_edge 0 [get_ports fabric_rst_n]
 set_max_delay 2222 -ignore_clock_latency -from [get_ports fabric_rst_n]
 # fabric_rst_n hold: asynchronous input, see above.
 set_false_path -hold -from [get_ports fabric_rst_n]
-
-# Hold the slice scan outputs low
-# The slices tie scan_out low until the chains are stitched, and their
-# timing views carry no arc to it; holding those pins at 0 keeps the top's
-# scan outputs from being left untimed.
-set_case_analysis 0 [get_pins {u_slice0/scan_out* u_slice1/scan_out* u_slice2/scan_out* u_slice3/scan_out*}]

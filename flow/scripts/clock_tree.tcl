@@ -67,8 +67,11 @@ proc tree_drivers {net} {
 }
 
 proc rise_arrival {iterm} {
+  return [pin_rise_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc pin_rise_arrival {pin} {
   sta::worst_slack_cmd max
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set latest 0.0
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
@@ -109,10 +112,23 @@ foreach item $sram_clocks {
   }
   set best ""
   set best_score 1e18
-  foreach driver [tree_drivers $root] {
+  set drivers [tree_drivers $root]
+
+  # Widen the reach to the nearest tree buffer when none lies within it
+  set nearest 1e18
+  foreach driver $drivers {
+    lassign [[$driver getInst] getLocation] x y
+    set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  set limit [expr {max($reach, $nearest)}]
+  if {$nearest > $reach} {
+    puts [format "Clock tree: %s/%s has no tree buffer within %.0f um, the nearest is %.1f um away" \
+      $sram [[$iterm getMTerm] getName] $::env(SRAM_CLOCK_REACH) [expr {$nearest / double($units)}]]
+  }
+  foreach driver $drivers {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-    if {$distance * $units > $reach} continue
+    if {$distance * $units > $limit} continue
     set arrival [rise_arrival $driver]
     for {set length 1} {$length <= 3} {incr length} {
       set predicted [expr {$arrival + $::env(SRAM_CLOCK_PIN_PS) + $length * $::env(SRAM_CLOCK_BUFFER_PS) + $distance * $::env(CLOCK_WIRE_PS_PER_UM)}]
@@ -201,9 +217,24 @@ proc block_gap {} {
   return [expr {$inside - [mean_clock_arrival core_clk slow]}]
 }
 
-# How much later one clock's registers are clocked than another's
+# Half the difference between the worst slack of the paths from one clock
+# to the other and that of the paths back: positive while the first clock's
+# registers can be clocked later. The fabric registers exchange data only
+# with the west-end core registers, which the tree clocks up to 150 ps
+# before the die's mean, so the mean is no guide here.
+proc clock_pair_slack {from to} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    error "Clock tree: no path from $from to $to"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 proc clock_gap {clock reference} {
-  return [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
+  set gap [expr {([clock_pair_slack $clock $reference] - [clock_pair_slack $reference $clock]) / 2}]
+  puts [format "Clock tree: %s to %s slack %.1f ps, back %.1f ps" $clock $reference \
+    [clock_pair_slack $clock $reference] [clock_pair_slack $reference $clock]]
+  return $gap
 }
 
 set ::clock_tree_built 1
@@ -259,7 +290,7 @@ if {[llength $::block_clocks]} {
   delay_port_loads $block_port only $first [list expr {-[block_gap]}]
 }
 
-# Delay a second clock's tree until its registers meet the core registers
+# Delay a second clock's tree until the paths each way have equal slack
 if {[info exists ::env(CLOCK_BALANCE)]} {
   lassign $::env(CLOCK_BALANCE) clock reference
   delay_port_loads $clock except {} [list clock_gap $clock $reference]
@@ -269,6 +300,8 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
 # buffers that repair had put on the old shift paths
 source $::env(PROJECT_DIR)/flow/scripts/stitch.tcl
 stitch_chains $::env(OUT)/scan_chains.txt leaf_order
+buffer_bare_outputs
+buffer_bare_inputs
 remove_dead_buffers
 
 # Legalize the tree buffers, then report the SRAM clock arrivals

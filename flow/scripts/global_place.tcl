@@ -17,6 +17,8 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -timing
 # Stitch the scan chains in placement order
 source $::env(PROJECT_DIR)/flow/scripts/stitch.tcl
 stitch_chains $::env(OUT)/scan_chains.txt
+buffer_bare_outputs
+buffer_bare_inputs
 
 # Repair slew, capacitance and fanout from placement parasitics
 estimate_parasitics -placement

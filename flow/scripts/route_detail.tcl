@@ -2,6 +2,20 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 load_stage $::env(OUT)/5_1_global_route.odb
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+
+# Buffer any port still wired straight to logic, and route the new nets
+# globally again
+source $::env(PROJECT_DIR)/flow/scripts/stitch.tcl
+if {[buffer_bare_outputs] + [buffer_bare_inputs]} {
+  detailed_placement
+  global_connect
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100
+}
 
 # Fill the rows before routing, so that the router sees the decap cells
 filler_placement $::env(FILL_CELLS)
@@ -9,8 +23,6 @@ check_placement -verbose
 global_connect
 
 # Route
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $::env(OUT)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 check_supplies
