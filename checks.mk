@@ -42,3 +42,14 @@ pictures:
 	  PIC_TXT=$(BUILD_DIR)/$$level/boxes.txt PIC_OUT=runs/pictures/$${level}_placed.png \
 	    PIC_WIDTH=$$([ $$level = rcc_top ] && echo 1400 || echo 800) $${PYTHON_EXE:-python3} scripts/layout_picture.py || exit 1; \
 	done
+
+# Picture of the slice's routed GDS, drawn by KLayout
+.PHONY: gds-pictures
+gds-pictures:
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(BUILD_DIR)/rcc_slice/6_final.gds runs/pictures/rcc_slice_routed.png 1000
+
+# Slice netlist against the RTL where the sign-off rtl check pairs widened
+# memory words by name
+.PHONY: rtl-check
+rtl-check:
+	tests/rtl_check/run.sh

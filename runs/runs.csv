@@ -31,3 +31,13 @@ top_placement_4,rcc_top,detailed placement,shift,1042.7,0.0,35.0,,,45785,7013.3,
 synthesis_5,rcc_slice,synthesis,,,,,,,49483,12799.8,,,slice_clock_tree_2.rst
 slice_route_1,rcc_slice,clock tree repair,func,-10.0,,11.7,,,56050,,,,slice_clock_tree_2.rst
 slice_route_1,rcc_slice,global route,func,-4.9,-38.8,5.0,0,,56526,,,,slice_clock_tree_2.rst
+slice_route_1,rcc_slice,detailed route,func,,,,0,730,,,,,slice_route_1.rst
+slice_route_1,rcc_slice,sign-off,func,-10.7,-16.5,-3.2,,735,54318,7671.9,,,slice_route_1.rst
+slice_route_2,rcc_slice,clock tree repair,func,-1.5,-1.5,14.5,,,55895,,,,slice_route_2.rst
+slice_route_2,rcc_slice,global route,func,-47.2,-243.7,8.8,0,,56466,,,,slice_route_2.rst
+slice_route_2,rcc_slice,detailed route,func,,,,0,0,,,,,slice_route_2.rst
+slice_route_2,rcc_slice,sign-off,func,-28.5,-61.2,-1.2,,0,54182,7664.8,49.4,16.0,slice_route_2.rst
+top_route_1,rcc_top,clock tree repair,func,-392.7,-28806.5,9.3,,,,,,,top_route_1.rst
+top_route_1,rcc_top,clock tree repair,func,-219.6,-36230.0,10.3,,,,,,,top_route_1.rst
+top_route_1,rcc_top,clock tree repair,func,-90.1,-11324.0,12.6,,,60758,,,,top_route_1.rst
+top_route_1,rcc_top,global route,func,,,,not converged,,,,,,top_route_1.rst

@@ -29,7 +29,7 @@ run() {
 judge() {
   local level=$1
   step "signoff run of $level"
-  signoff run "signoff/$level.toml" -j "$THREADS" > "$BUILD/logs/signoff_$level.log" 2>&1
+  signoff run "signoff/$level.toml" -j "$THREADS" --record > "$BUILD/logs/signoff_$level.log" 2>&1
   local status=$?
   grep -E "^(FAIL|OPEN|ERROR) |^SIGNOFF" "$BUILD/logs/signoff_$level.log"
   if [ "$status" -ne 0 ]; then

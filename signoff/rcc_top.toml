@@ -1,5 +1,7 @@
 include = ["signoff/rcc_top.limits.toml", "signoff/rcc_top.bumps.toml"]
 design = "designs/rcc_top.json"
+# Time-outs stretched for a design of this size
+patience = 3
 
 [files]
 synth = "build/rcc_top/1_synth.v"

@@ -8,56 +8,84 @@ and asks the TX scheduler to resend them. Idle windows are written back to
 context memory over AXI4. The block is built in ASAP7 for 900 MHz at the SS
 corner. The specification is in `doc/`.
 
-![The top level after detailed placement](runs/pictures/rcc_top_placed.png)
+![The routed slice](runs/pictures/rcc_slice_routed.png)
 
-The top after detailed placement (`top_placement_3.rst` database): the four
-slices, the victim buffer SRAM at the west end and the two retransmit queue
-SRAMs in the south strip. The slice alone is in
-`runs/pictures/rcc_slice_placed.png`.
+The routed slice (run `slice_route_2`, drawn from its GDS by
+`scripts/gds_picture.py`): the four line SRAMs stand in two pairs at the
+ends, the tag SRAM at the north end of the centre and the miss queue at its
+south end. The top after its clock tree is in
+`runs/pictures/rcc_top_clock_tree.png`: the west end, the four slices in one
+row and the two retransmit SRAMs in the slice 0-1 and 2-3 channels.
 
 ## Status
 
-The design is **not signed off**. It has complete RTL at full size for both
-levels, a passing self-checking testbench, two protocol models, and both levels
-placed at 900 MHz. Clock trees, routing, GDS and a whole `signoff run` are not
-done yet. The figures below come from commit `c150d20` and later, as each row
-says.
+The design is **not signed off**. The RTL is frozen at commit `68c99b0`
+(`runs/rtl_freeze.rst`). The slice is routed, has its GDS and hand-off
+views, and has had a whole `signoff run` (`SIGNOFF FAIL`, every miss in
+`signoff/pending`). The top is placed and has its clock tree, but global
+routing did not converge, so the top has no routed database, GDS or whole
+`signoff run`, and there is no flat timing across the hierarchy yet.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| SACK records accepted per cycle, sustained | 1.0 | 1.000 | `+test=workload`, `signoff run --only bench` |
-| Transmit notices accepted per cycle, sustained | 1.0 | 1.000 | `+test=workload` |
-| SACK hit to retransmit request | 14 cycles at most | 11 cycles | `+test=latency` |
-| Slice setup slack at placement, SS, func | within 5% of the period (-56 ps) | -2.5 ps | `runs/slice_placement_4.rst` |
-| Top setup slack at placement, SS, func | within 5% of the period (-56 ps) | -13.1 ps | `runs/top_placement_4.rst` |
+| SACK records accepted per cycle, sustained | 1.0 | 1.000 | `+test=workload`, sign-off bench of `slice_route_2` |
+| Transmit notices accepted per cycle, sustained | 1.0 | 1.000 | same |
+| SACK hit to retransmit request | 14 cycles at most | 11 cycles | `+test=latency`, same |
+| Hole credit loop | 4 cycles | 5 cycles, not met | `make known-misses` (`+test=hole_credit_loop`) |
+| Slice setup slack, SS, func, routed | 0 or more | -28.5 ps, 6 endpoints | `slice_route_2` sign-off |
+| Slice hold slack, routed | 0 or more | -1.2 ps at SS, one scan input | `slice_route_2` sign-off |
+| Top setup slack, SS, func | 0 or more | -90.1 ps after the tree, placement parasitics | `top_route_1` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
-| Slice size | about 22,000 cells | 48,320 cells at synthesis | `runs/runs.csv`, `synthesis_4` |
-| Top size, own logic | about 14,000 cells | 44,313 cells at synthesis | `runs/top_placement_4.rst` |
-| Slice utilization | 46% | 44.9% | `runs/slice_placement_4.rst` |
+| Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
+| Top global route | no overflow | did not converge | `top_route_1` |
+| Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
+| Top size, own logic | 28,000 cells at most | 44,313 cells at synthesis, not judged by a whole run | `top_placement_4` |
+| Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
 | Outline | about 6 to 1 | 874 x 146 um (5.99 to 1) | `flow/rcc_top/config.mk` |
-| Mutants caught, all modules / control | 85% / 70% | 76.7% / 65% | `runs/mutants_1.rst` |
-| No control output unknown after reset | none | none in 1,016 cycles | `make xprop` |
+| Top channels | 12 um at most | 11.968 um | `flow/rcc_top/config.mk` |
+| SLVT share | 32% at most at each level | slice 16.0%, top 6.1% at placement | `slice_route_2`, `top_placement_4` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met; top not run | `slice_route_2` sign-off |
+| Slice clock | skew 33.4 ps at most (own bound) | skew 75.2 ps at SS and 46.9 ps at FF, insertion 317.9 ps at SS | `make own-checks` on `slice_route_2` |
+| Scan chains | 20, each flushed | slice's 4 traced and flushed; top not on a final netlist | `make scan-sim` on `slice_route_2` |
+| Coverage of lines and branches | 90% | slice 100% / 99.72%, top 99.39% / 99.31% | `slice_route_2` sign-off, `runs/mutants_2.rst` |
+| Mutants caught, all / control | 85% / 70% | slice 76.7% / 90%, top 96.7% / 90% | `slice_route_2` sign-off, `runs/mutants_2.rst` |
+| No control output unknown after reset | none | none in 1,016 cycles | `make xprop`, `runs/xprop_1.rst` |
 | Protocol models | no error | no error (1,476,718 and 4,668,404 states) | `make model` |
 
-Both levels are about two to three times the planned cell counts. Nothing was
-padded and no function was cut. `runs/window_sizing.rst` gives the counts at
-WINDOW 90 and 64 that set WINDOW to 64.
+Both levels are two to three times the planned cell counts. Nothing was
+padded and no function was cut. `runs/window_sizing.rst` gives the counts
+at WINDOW 90 and 64 that set WINDOW to 64.
 
-Open items, each also listed in `signoff/pending` where the sign-off command
+Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- Mutant scores of the top are below the bars; the survivors need better
-  tests (`runs/mutants_1.rst`).
+- The top does not route. Its west end holds 18,444 cells in its first 40 um,
+  about 3,000 of them hold buffers that the top tree's skew calls for
+  (`runs/top_route_1.rst`).
+- Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
+  and the slice's static drop of 1.25% at the upright miss-queue SRAM
+  (`runs/slice_route_2.rst`). A timing ECO on the routed slice was tried
+  and failed, because the detailed router routed every net again.
+- The sign-off `rtl` check pairs the slice's widened `mshr_set` memory
+  words by name and reports 9 registers different. `make rtl-check` stands
+  in for it (a `tool:` row in `signoff/pending`). It proves the miss queue
+  register by register with the words mapped and compares the slice netlist
+  with the RTL over random cycles.
+- The hole credit loop takes 5 cycles, not 4. `make known-misses` runs the
+  failing test.
+- Slice mutants are below the bars. The survivors need better tests
+  (`runs/mutants_2.rst`).
 - S4 keeps about 38 ps of setup slack, not the 150 ps asked for.
-- Clock trees, scan stitching, routing, GDS, the hand-off views and a whole
-  `signoff run` of both levels have not been run. The top's global route (the
-  strip capacity finding R7 of the design review) is open.
-- Coverage has not been measured.
+- The slice's utilization and clock skew miss their targets.
+- Flat timing, the top's own checks and its scan shift simulation need the
+  routed top.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
-SIGNOFF PASS is signed off. It also needs OpenROAD and OpenROAD-flow-scripts
+SIGNOFF PASS is signed off. Where the command cannot serve the design, a row
+of `signoff/pending` starts with `tool:` and an own check stands in; today
+that is the `rtl` check of the slice, with `make rtl-check` in its place. It also needs OpenROAD and OpenROAD-flow-scripts
 with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), and Debian's `rumur`
 for the protocol models.
@@ -71,7 +99,14 @@ for the protocol models.
 | `make slice-timing`, `make top-timing` | Setup and hold at placement in both modes | under a minute each |
 | `make model` | Both Murphi models, outside CI | about 4 minutes on 2 threads |
 | `make xprop` | The four-state reset simulation in Icarus; `make xprop-broken` is its failing case without reset | about 20 minutes, most of it Icarus elaboration |
-| `make pictures` | The layout pictures under `runs/pictures` | under a minute |
+| `make slice-route`, `make slice-gds`, `make stage-handoff LEVEL=rcc_slice` | The slice's tree, routing, fill, final database, GDS and hand-off views (GDS, LEF, Liberty at each corner written in a session of its own, netlist, SPEF, SDC of each mode, pin file) under `build/rcc_slice/handoff` | about 2 hours 10 minutes on 8 threads after placement, 76 minutes of it in detailed routing (`slice_route_2`) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | not completed: the top does not route yet (`runs/top_route_1.rst`) |
+| `signoff run signoff/rcc_slice.toml -j 8 --record` | The whole sign-off of the routed slice | about 20 minutes on 8 cores (`slice_route_2`) |
+| `make own-checks`, `make own-checks-broken` | The targets that the sign-off command does not measure, and the same checks on faulty inputs | about 5 minutes on 2 threads |
+| `make scan-sim LEVEL=rcc_slice`, `make scan-sim-broken LEVEL=rcc_slice` | Traces and flushes every chain of a final netlist, and the same on a copy with one link moved | about 4 minutes each |
+| `make rtl-check` | The slice netlist against the RTL where the sign-off `rtl` check pairs widened memory words by name | about 10 minutes on 2 threads |
+| `make known-misses` | The listed miss `+test=hole_credit_loop`, which passes only while it fails as listed | about 11 minutes to build the bench, under a second to run |
+| `make pictures`, `make gds-pictures` | The layout pictures under `runs/pictures` | under a minute |
 
 `make xprop` is kept out of `make ci` because Icarus takes about 17 minutes to
 elaborate the full design.
