@@ -41,7 +41,8 @@ controller must divide fabric_clk by 2 from the source of core_clk, with rising
 edges aligned at the block's pins. The block times the two clocks together,
 and each transfer between them is a one-period path of core_clk, so the chip
 must balance the two pins as one tree. There are no asynchronous clocks. The
-block's constraints declare fabric_clk as a generated clock on its port.
+block's constraints declare fabric_clk on its own port with a 2.222 ns period
+and rising edges at 0, aligned with core_clk's.
 
 In the shift mode you drive ``scan_clk`` (100 MHz) on both clock pins, in phase.
 
