@@ -196,9 +196,7 @@ proc delay_port_loads {port_name mode names measure} {
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     set tail $net
-    if {$mode eq "only"} {
-      set names [list [$delay getName]]
-    } else {
+    if {$mode eq "except"} {
       lappend names [$delay getName]
     }
   }
