@@ -41,3 +41,5 @@ top_route_1,rcc_top,clock tree repair,func,-392.7,-28806.5,9.3,,,,,,,top_route_1
 top_route_1,rcc_top,clock tree repair,func,-219.6,-36230.0,10.3,,,,,,,top_route_1.rst
 top_route_1,rcc_top,clock tree repair,func,-90.1,-11324.0,12.6,,,60758,,,,top_route_1.rst
 top_route_1,rcc_top,global route,func,,,,not converged,,,,,,top_route_1.rst
+top_route_2,rcc_top,clock tree repair,func,-210.9,-30001.0,10.1,,,,,,,top_route_1.rst
+top_route_2,rcc_top,global route,func,,,,not converged,,,,,,top_route_1.rst

@@ -86,7 +86,7 @@ cells on each scan input.
      - 7,548
 
 The worst path is still a fabric-to-core path into ``u_victim_buffer.eviction_line``.
-Three hold buffers, 120 ps, now sit on its shared first segment, put there for
+Three hold buffers, 120 ps, sit on its shared first segment, most likely for
 the hold of the same register's paths to core registers clocked later.
 
 Global route
@@ -130,3 +130,56 @@ them hold buffers, under the AXI4 buses. The next run must give the west end
 more room or fewer cells (the hold buffers come mostly from the top tree's
 skew) before the top can be routed. The top is therefore not routed, has no
 GDS, and had no ``signoff run`` beyond the early checks.
+
+A wider west end
+----------------
+
+A second placement moved the four slices 43.2 um east (x = 123.216 to
+723.120 um, eight M5 strap pitches, so that the slice pins keep clear of the
+straps) on a die of 917.2 by 146 um (6.28 to 1). At placement the west end's
+cells spread over its first 80 um at a third of their area. The trunk
+buffers of ``BLOCK_TRUNK`` were left at their old places, so the slice pins
+were clocked 33 ps apart (279.4 to 313.4 ps). The run also found a fault in
+the tree script: a second delay buffer on the slice trunk stopped it with
+``Empty command name``, now mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Setup WNS after the tree's repair (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers
+     - Global route
+   * - 874 by 146 um
+     - -90.1
+     - -11,324
+     - 12.6
+     - 7,548
+     - 32 extra passes in 42 minutes, not converged
+   * - 917.2 by 146 um
+     - -210.9
+     - -30,001
+     - 10.1
+     - 8,110
+     - 25 extra passes in 19 minutes, not converged, stopped
+
+More room did not route the top, so the die stays 874 um wide. The hold
+buffers are the larger fault. Of the 8,110, 4,536 drive further hold buffers,
+so many paths need a chain of them. Their endpoints are D pins (2,326), SI
+pins (599) and cell inputs, mostly in the fill engine (956), the notice
+ingress (805), the retransmit queue (615) and the victim buffer (338). The
+worst hold paths at FF before repair show why: a register's clock through
+the ``core_clk_regs`` tree arrives about 140 ps before the clock of a
+clock-gated register next to it, whose gate hangs on a branch of
+``max_length`` and ``wire`` buffers that repair put in the main tree::
+
+  313.0 ^ u_notice_ingress.in_data[21]$_DFFE_PP_/CLK
+  341.5 ^ wire16368/Y (BUFx16f_ASAP7_75t_SL)
+  410.3 ^ u_notice_ingress.g_entry[2].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+  455.4 ^ u_notice_ingress.g_entry[2].stored[21]$_DFF_P_/CLK
+        -81.5   slack (VIOLATED)
+
+The next run must balance the gated branches of the top's tree with its
+plain leaves before timing repair, then judge the west end again.
