@@ -60,7 +60,9 @@ Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
 - The top does not route. Its west end holds 18,444 cells in its first 40 um,
-  about 3,000 of them hold buffers that the top tree's skew calls for
+  about 3,000 of them hold buffers. The top's tree clocks gated registers
+  about 140 ps after the plain leaves, which calls for 7,500 to 8,100 hold
+  buffers in all, and a 43 um wider west end did not route either
   (`runs/top_route_1.rst`).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
