@@ -43,3 +43,7 @@ top_route_1,rcc_top,clock tree repair,func,-90.1,-11324.0,12.6,,,60758,,,,top_ro
 top_route_1,rcc_top,global route,func,,,,not converged,,,,,,top_route_1.rst
 top_route_2,rcc_top,clock tree repair,func,-210.9,-30001.0,10.1,,,,,,,top_route_1.rst
 top_route_2,rcc_top,global route,func,,,,not converged,,,,,,top_route_1.rst
+top_route_3,rcc_top,clock tree repair,func,-84.8,-7024.4,12.7,,,61023,,,,top_route_3.rst
+top_route_4,rcc_top,clock tree repair,func,-84.8,-7024.4,12.7,,,60689,,,,top_route_3.rst
+top_route_6,rcc_top,clock tree repair,func,-80.0,-5958.6,9.0,,,59649,,,,top_route_3.rst
+top_route_7,rcc_top,clock tree repair,func,-80.0,-5959.3,9.0,,,59392,,,,top_route_3.rst

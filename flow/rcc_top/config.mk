@@ -69,6 +69,8 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
+export CTS_MACRO_CLUSTER_SIZE = 8
+export CTS_MACRO_CLUSTER_DIAMETER = 40
 
 # Repair margins, in ps
 export SETUP_MARGIN = 20
@@ -79,7 +81,7 @@ export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2
 
 # SRAM clocks: a chain of one to three buffers from the tree net within
 # reach whose arrival best meets the registers' mean plus an offset in ps
-export SRAM_CLOCK_REACH = 40
+export SRAM_CLOCK_REACH = 80
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_PS = 25
 export CLOCK_WIRE_PS_PER_UM = 0.5
@@ -94,6 +96,15 @@ export SRAM_CLOCK_OFFSETS =
 export BLOCK_CLOCK_PIN = rcc_slice core_clk
 export BLOCK_INSERTION_PS = $(shell cat $(SLICE_VIEWS)/6_final_clock.txt 2>/dev/null)
 
+# Leaf trim: register leaf nets more than the tolerance before the 90th
+# percentile of leaf arrivals get delay buffers, one for each 24 ps
+export CLOCK_LEAF_PERCENTILE = 90
+export CLOCK_DELAY_BUFFER_PS = 24
+
+# Clock gates: a gate whose registers come more than 10 ps early is
+# delayed
+export CLOCK_GATE_TOLERANCE = 10
+
 # Clock balance: fabric_clk is delayed at its root to the core_clk leaves
 export CLOCK_BALANCE = fabric_clk core_clk
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
@@ -104,3 +115,12 @@ export CLOCK_BALANCE_TOLERANCE = 10
 export BLOCK_TRUNK = centre root 473.7 12.0 west_mid centre 373.7 12.0 west west_mid 273.8 12.0 east_mid centre 573.7 12.0 east east_mid 673.7 12.0
 export BLOCK_TAP_PARENTS = west west east east
 export BLOCK_TAP_DROP = 2.0
+
+# The AXI4 read ids, the fabric phase toggle and the fabric reset's
+# synchronizer launch the fabric's only long paths into core_clk (to the
+# victim buffer's search), while the read data and the rest launch short
+# ones: these keep the arrival of equal slack, and the rest of the
+# fabric tree is delayed until its paths into core_clk meet hold
+export CLOCK_EARLY = u_axi_master.r_entry_id* u_axi_master.fabric_toggle* u_reset.u_fabric_sync.sync_out*
+export CLOCK_HOLD_TARGET = 10
+export CLOCK_SETUP_FLOOR = 60

@@ -1,0 +1,121 @@
+Top clock tree: leaf trim, clock gates and the fabric tree
+=========================================================
+
+These runs rebuilt the top's clock tree from the placement of
+``top_route_1`` (874 by 146 um die, netlist of ``top_placement_4``), on
+the slice views of ``slice_route_2`` (insertion delay 339.1 ps), and each
+stopped after the tree's timing repair. They ran on 6 threads (the last one
+on 4). The question was why ``top_route_1`` needed 7,548 hold buffers,
+which left global routing without a solution.
+
+What the first tree did
+-----------------------
+
+A script run on the database of ``top_route_1`` (not kept in the
+repository) measured, at the slow corner:
+
+* the 3,290 registers on the tree's register branch arrived from 588 to
+  695 ps, 627 ps on average, with leaf nets up to 100 ps apart;
+* the tree builder put the 207 clock gates on a branch of their own, which
+  it calls the macro tree: clustered four at a time over up to 376 um and
+  strung with ``wire`` buffers by the net repair. The gated registers
+  arrived 47 ps after the plain ones on average, up to 95 ps.
+
+The hold paths before repair, with both corners loaded, fell in two
+groups. About 3,400 endpoints were fabric_clk to core_clk paths: the
+fabric tree was delayed until the longest paths each way had equal setup
+slack, and at that point its registers were clocked about 190 ps before
+the west-end core registers, so that every short path from the AXI4 read
+buffer needed about 125 ps of hold buffers::
+
+  Startpoint: u_axi_master.fabric_toggle$_SDFF_PN0_ (fabric_clk), clock at 500.5
+  Endpoint: u_axi_master.phase_sample$_DFF_P_ (core_clk), clock at 690.7
+  -125.1   slack (VIOLATED)
+
+The rest were core_clk paths from plain registers to gated ones.
+
+Changes, one run each
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers
+     - Setup WNS after repair (ps)
+     - Setup TNS (ps)
+   * - ``top_route_1``
+     - first tree (previous record)
+     - 7,548
+     - -90.1
+     - -11,324
+   * - ``top_route_3``
+     - leaf trim to the 90th percentile (299 delay buffers on 139 of 168
+       leaf nets, leaves then 688 to 731 ps); early clock gates delayed
+       (204 gates, gated registers then -12 to +28 ps from the plain mean);
+       the balancing loops add as many buffers a round as the measured
+       step calls for, which cut the tree stage from 54 to about 10 minutes
+     - 6,772
+     - -84.8
+     - -7,024
+   * - ``top_route_4``
+     - the 16 AXI4 read-id registers, which launch the fabric's only long
+       paths into core_clk (to the victim buffer's search), keep the fabric
+       arrival of equal slack on a branch of their own; the rest of the
+       fabric tree was to be delayed until its paths into core_clk meet
+       hold, but its setup floor stopped that after one buffer (the phase
+       toggle also launches a long path)
+     - 6,445
+     - -84.8
+     - -7,024
+   * - ``top_route_5``
+     - clock gates hung on register-tree nets near them, chosen by a
+       predicted arrival: the gated registers came 57 ps late on average
+       (-24 to +135), 72 ps after a second pass, and -94 to +95 ps when
+       hung directly. The prediction misses the load that each gate adds
+       to a shared tree net. Stopped at the tree stage, not kept.
+     - not run
+     -
+     -
+   * - ``top_route_6``
+     - gates back on their own tree, clustered eight at a time within 40 um
+       (``CTS_MACRO_CLUSTER_SIZE``, ``CTS_MACRO_CLUSTER_DIAMETER``):
+       register insertion 649 ps on average, gated registers -14 to +24 ps
+       from it after 200 gates were delayed; SRAM clocks within 34 ps of
+       their target
+     - 5,221
+     - -80.0
+     - -5,959
+   * - ``top_route_7``
+     - the phase toggle and the fabric reset synchronizer join the early
+       fabric registers; the rest of the fabric tree is delayed by three
+       more buffers, and the worst fabric_clk to core_clk hold slack before
+       repair goes from -105.6 to -62.4 ps
+     - 4,943
+     - -80.0
+     - -5,959
+
+The setup misses after repair are core_clk paths, most from the fill
+engine's gated entries into ``u_victim_buffer.eviction_line`` and
+``search_qpn`` (121 and 16 of 212 endpoints in ``top_route_3``).
+
+What is left
+------------
+
+In ``top_route_6`` 2,578 endpoints still missed hold before repair. Most
+are paths from plain registers (``pipe_beat``, ``repeater_data``,
+``lookup_done_qpn``, ``in_data``, ``eviction_qpn``) into gated ones
+(``g_entry[].stored``, ``g_slot[].stored``). At the slow corner::
+
+  559.8 ^ u_fill_engine.g_slice[0].pipe_beat[0][81]$_DFFE_PP_/CLK  (register tree)
+  701.1 ^ u_fill_engine.g_slice[0].g_entry[1].stored[79]$_DFF_P_/CLK  (gate tree)
+   -8.9   clock reconvergence pessimism
+
+The two branches part just after the clock port, so only the first 80 ps
+are common, and the 5% derate on the remaining 550 ps of each branch costs
+about 55 ps of hold on every such path; the leaf spread adds the rest.
+Moving the gates onto the register tree, near their registers, is the
+fix, but it needs a placement of each gate that is measured, not
+predicted (``top_route_5``). ``top_route_7`` went on to global routing
+with its 4,943 hold buffers.
