@@ -9,6 +9,7 @@ load_stage $::env(OUT)/2_5_pdn.odb
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set kept 0
 set other_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -19,8 +20,14 @@ foreach inst [$block getInsts] {
     }
     # The masters differ in pin count, so odb cannot swap them in place
     set flop_name [$inst getName]
+    set region [$inst getRegion]
     $inst rename ${flop_name}_plain
     set scan_flop [odb::dbInst_create $block $scan_master $flop_name]
+    # A new instance belongs to no region: keep the flop's placement region
+    if {$region ne "NULL"} {
+      $region addInst $scan_flop
+      incr kept
+    }
     foreach pin {CLK D QN} {
       set net [[$inst findITerm $pin] getNet]
       if {$net ne "NULL"} {
@@ -41,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "Scan: $swapped flops swapped to SDFH, $::env(SCAN_CHAINS) chains planned"
+puts "Scan: $swapped flops swapped to SDFH, $kept of them kept in their placement region, $::env(SCAN_CHAINS) chains planned"
 if {[llength $other_flops]} {
   error "Scan: storage cells without a scan twin: [join [lrange $other_flops 0 9] {, }]"
 }
