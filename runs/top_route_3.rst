@@ -119,3 +119,35 @@ Moving the gates onto the register tree, near their registers, is the
 fix, but it needs a placement of each gate that is measured, not
 predicted (``top_route_5``). ``top_route_7`` went on to global routing
 with its 4,943 hold buffers.
+
+Global route of ``top_route_7``
+-------------------------------
+
+Global routing of ``top_route_7`` (8 threads) had not converged after 34
+extra passes in about 35 minutes and was stopped. A diagnostic route of
+the same database (non-default rules of 424 clock nets taken off, three
+passes, congestion allowed; script not kept) reported where the overflow
+lies::
+
+  Layer    Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+  M2         886015   360844     40.73%       4 /  0 / 3673
+  M3        1224200   264008     21.57%       1 /  3 / 2781
+  M4         944057   387410     41.04%       5 /  0 / 2016
+  M5         928234    70068      7.55%       0 /  2 / 32
+  M6         706301   224667     31.81%       3 /  0 / 728
+  M7         691055     3013      0.44%       0 /  1 / 1
+  Total     5379862  1310010     24.35%      13 /  6 / 9231
+
+The west end carried none of it. 3,182 of the 9,231 lay between x = 280
+and 320 um, under 30 um in y: the south strip below the west corner of
+slice 1, next to retransmit SRAM A. The 2,746 cells there included 393
+registers of the fill engine's per-slice pipeline (``g_slice[1..3]``),
+which belong in the west-end region. Counting the region's members on each
+stage's database showed why they were not there::
+
+  REGION 2_5_pdn.odb: 7160 members
+  REGION 2_6_scan.odb: 179 members
+
+The scan swap creates each scan flop as a new instance, which joined no
+region. The swap now keeps each flop in its region (6,981 kept), and the
+next run (``top_route_8``) starts again from the scan swap.
