@@ -151,3 +151,30 @@ stage's database showed why they were not there::
 The scan swap creates each scan flop as a new instance, which joined no
 region. The swap now keeps each flop in its region (6,981 kept), and the
 next run (``top_route_8``) starts again from the scan swap.
+
+``top_route_8``: the region kept through the scan swap
+------------------------------------------------------
+
+From the scan swap on, with the same tree settings: 4,147 hold buffers
+after the tree's repair, setup WNS -81.2 ps, TNS -3,816 ps, hold 10.4 ps
+(58,741 instances); the picture ``runs/pictures/rcc_top_clock_tree.png``
+is of this database. The diagnostic route (same script, three passes)
+still overflowed by 8,927, again under slice 1's west corner (3,624 between
+x = 280 and 320 um), with the same nets: ``memreq_data``,
+``u_rtx_sram_a.rdata``, ``memreq_qpn`` and the fill engine's gated clocks.
+Global routing proper was stopped after 18 extra passes.
+
+The region is only part of the cause: after global placement 2,245 of its
+7,160 members still lay east of it (counted on ``3_1_global_place.odb``),
+since the placer keeps region members inside only through a group. A run
+with the members also in a group (``odb::dbGroup_create``) placed the
+west end itself at 0.23 density, but the rest of the top did not converge:
+after 4,250 iterations its overflow was 0.84 and its density penalty
+1.7e30, and it was stopped. That change is not kept.
+
+The south strip under slice 1 has to carry the memory request buses of
+all four slices and the fill engine's per-slice pipelines, beside
+retransmit SRAM A's read data, on M2, M4 and M6 alone (the vertical M5 and
+M7 are under 8% used). The next attempt gives that traffic more room:
+a taller south strip, or the fill engine's per-slice pipeline registers
+placed by script near their own slice's pins.

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
     # A new instance belongs to no region: keep the flop's placement region
     if {$region ne "NULL"} {
       $region addInst $scan_flop
+      foreach group [$region getGroups] {
+        $group addInst $scan_flop
+      }
       incr kept
     }
     foreach pin {CLK D QN} {

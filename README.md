@@ -13,9 +13,9 @@ corner. The specification is in `doc/`.
 The routed slice (run `slice_route_2`, drawn from its GDS by
 `scripts/gds_picture.py`): the four line SRAMs stand in two pairs at the
 ends, the tag SRAM at the north end of the centre and the miss queue at its
-south end. The top after its clock tree is in
-`runs/pictures/rcc_top_clock_tree.png`: the west end, the four slices in one
-row and the two retransmit SRAMs in the slice 0-1 and 2-3 channels.
+south end. The top after its clock tree and its repair (run `top_route_8`)
+is in `runs/pictures/rcc_top_clock_tree.png`: the west end, the four slices
+in one row and the two retransmit SRAMs in the slice 0-1 and 2-3 channels.
 
 ## Status
 
@@ -23,8 +23,9 @@ The design is **not signed off**. The RTL is frozen at commit `68c99b0`
 (`runs/rtl_freeze.rst`). The slice is routed, has its GDS and hand-off
 views, and has had a whole `signoff run` (`SIGNOFF FAIL`, every miss in
 `signoff/pending`). The top is placed and has its clock tree, but global
-routing did not converge, so the top has no routed database, GDS or whole
-`signoff run`, and there is no flat timing across the hierarchy yet.
+routing has not converged yet, so the top has no routed database, GDS or
+whole `signoff run`, and there is no flat timing across the hierarchy yet
+(`runs/top_route_3.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,17 +35,17 @@ routing did not converge, so the top has no routed database, GDS or whole
 | Hole credit loop | 4 cycles | 5 cycles, not met | `make known-misses` (`+test=hole_credit_loop`) |
 | Slice setup slack, SS, func, routed | 0 or more | -28.5 ps, 6 endpoints | `slice_route_2` sign-off |
 | Slice hold slack, routed | 0 or more | -1.2 ps at SS, one scan input | `slice_route_2` sign-off |
-| Top setup slack, SS, func | 0 or more | -90.1 ps after the tree, placement parasitics | `top_route_1` |
+| Top setup slack, SS, func | 0 or more | -81.2 ps after the tree's repair, placement parasitics | `top_route_8` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
 | Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
-| Top global route | no overflow | did not converge | `top_route_1` |
+| Top global route | no overflow | did not converge; 9,231 overflow after 3 passes, most in the south strip under slice 1 | `top_route_7` |
 | Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
 | Top size, own logic | 28,000 cells at most | 44,313 cells at synthesis, not judged by a whole run | `top_placement_4` |
 | Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
 | Outline | about 6 to 1 | 874 x 146 um (5.99 to 1) | `flow/rcc_top/config.mk` |
 | Top channels | 12 um at most | 11.968 um | `flow/rcc_top/config.mk` |
 | SLVT share | 32% at most at each level | slice 16.0%, top 6.1% at placement | `slice_route_2`, `top_placement_4` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met; top not run | `slice_route_2` sign-off |
+| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met (2.62% with denser straps, `slice_route_3`, not kept); top not run | `slice_route_2` sign-off |
 | Slice clock | skew 33.4 ps at most (own bound) | skew 75.2 ps at SS and 46.9 ps at FF, insertion 317.9 ps at SS | `make own-checks` on `slice_route_2` |
 | Scan chains | 20, each flushed | slice's 4 traced and flushed; top not on a final netlist | `make scan-sim` on `slice_route_2` |
 | Coverage of lines and branches | 90% | slice 100% / 99.72%, top 99.39% / 99.31% | `slice_route_2` sign-off, `runs/mutants_2.rst` |
@@ -59,18 +60,24 @@ at WINDOW 90 and 64 that set WINDOW to 64.
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- The top does not route. Its west end holds 18,444 cells in its first 40 um,
-  about 3,000 of them hold buffers. The top's tree clocks gated registers
-  about 140 ps after the plain leaves, which calls for 7,500 to 8,100 hold
-  buffers in all, and a 43 um wider west end did not route either
-  (`runs/top_route_1.rst`).
+- The top does not route yet. Its clock tree now keeps gated and plain
+  registers within about 25 ps of each other at the slow corner and the
+  fabric tree nearer hold, which took the hold buffers after the tree from
+  7,548 to 4,147 (`top_route_8`, `runs/top_route_3.rst`). Most of those left are paths
+  from plain registers into gated ones: the gate tree leaves the register
+  tree at the clock port, so the 5% derate falls on almost all of both
+  branches. Global routing of `top_route_7` still overflowed, mostly in
+  the south strip under slice 1, where the fill engine's per-slice
+  registers had left the west end: the scan swap had dropped 6,981 of the
+  7,160 west-end registers from their placement region, now mended.
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`). A timing ECO on the routed slice was tried
   and failed, because the detailed router routed every net again.
 - The sign-off `rtl` check pairs the slice's widened `mshr_set` memory
   words by name and reports 9 registers different. `make rtl-check` stands
-  in for it (a `tool:` row in `signoff/pending`). It proves the miss queue
+  in for it (a `tool:` row in `signoff/pending`; tried again with signoff
+  1.6d, same result). It proves the miss queue
   register by register with the words mapped and compares the slice netlist
   with the RTL over random cycles.
 - The hole credit loop takes 5 cycles, not 4. `make known-misses` runs the
