@@ -50,3 +50,4 @@ top_route_7,rcc_top,clock tree repair,func,-80.0,-5959.3,9.0,,,59392,,,,top_rout
 slice_route_3,rcc_slice,route (stopped sign-off),func,-16.0,,,0,0,126913,,,,slice_route_3.rst
 top_route_8,rcc_top,clock tree repair,func,-81.2,-3816.2,10.4,,,58741,,,,top_route_3.rst
 top_route_8,rcc_top,global route (stopped),func,,,,8927 after 3 passes,,,,,,top_route_3.rst
+top_route_8b,rcc_top,global route (3-pass diagnostic),func,,,,3835 after 3 passes,,,,,,top_route_3.rst

@@ -178,3 +178,22 @@ retransmit SRAM A's read data, on M2, M4 and M6 alone (the vertical M5 and
 M7 are under 8% used). The next attempt gives that traffic more room:
 a taller south strip, or the fill engine's per-slice pipeline registers
 placed by script near their own slice's pins.
+
+The same diagnostic route with less capacity held back on each layer
+(adjustments of 0.15 on M2 and 0.1 on M3 to M7, against 0.3, 0.25, 0.25
+and 0.2) left 3,835 overflow after three passes, against 8,927::
+
+  Layer    Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+  M2        1087617   361274     33.22%       2 /  0 / 689
+  M3        1437819   263011     18.29%       1 /  1 / 2121
+  M4        1062743   413616     38.92%       1 /  0 / 380
+  M5        1039470    55517      5.34%       0 /  1 / 636
+  M6         805055   201968     25.09%       1 /  0 / 9
+  M7         786739     1712      0.22%       0 /  0 / 0
+  Total     6219443  1297098     20.86%       5 /  2 / 3835
+
+The strip under slice 1 kept only 53 of it. What remains is mostly
+vertical: 816 in one column at x = 420 to 440 um across slice 1, from the
+south strip to the north strip, and small spots of 35 along the south
+strip. These settings are now the top's; the column over slice 1 is the
+next thing to read, on the slice's abstract, before a full global route.

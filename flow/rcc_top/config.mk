@@ -76,8 +76,10 @@ export CTS_MACRO_CLUSTER_DIAMETER = 40
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 15
 
-# Global route capacity left on each layer
-export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+# Global route capacity held back on each layer: 0.3 on M2, 0.25 on M3 and
+# M4 and 0.2 above left 8,927 overflow after three passes on top_route_8,
+# these 3,835
+export ROUTE_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 
 # SRAM clocks: a chain of one to three buffers from the tree net within
 # reach whose arrival best meets the registers' mean plus an offset in ps

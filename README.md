@@ -38,7 +38,7 @@ whole `signoff run`, and there is no flat timing across the hierarchy yet
 | Top setup slack, SS, func | 0 or more | -81.2 ps after the tree's repair, placement parasitics | `top_route_8` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
 | Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
-| Top global route | no overflow | did not converge; 9,231 overflow after 3 passes, most in the south strip under slice 1 | `top_route_7` |
+| Top global route | no overflow | did not converge; 8,927 overflow after 3 passes, most in the south strip under slice 1 | `top_route_8` |
 | Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
 | Top size, own logic | 28,000 cells at most | 44,313 cells at synthesis, not judged by a whole run | `top_placement_4` |
 | Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
@@ -66,10 +66,13 @@ judges it:
   7,548 to 4,147 (`top_route_8`, `runs/top_route_3.rst`). Most of those left are paths
   from plain registers into gated ones: the gate tree leaves the register
   tree at the clock port, so the 5% derate falls on almost all of both
-  branches. Global routing of `top_route_7` still overflowed, mostly in
-  the south strip under slice 1, where the fill engine's per-slice
-  registers had left the west end: the scan swap had dropped 6,981 of the
-  7,160 west-end registers from their placement region, now mended.
+  branches. Global routing still overflows (8,927 after three passes in
+  `top_route_8`), mostly in the south strip under the west corner of
+  slice 1, which carries the slices' memory request buses, the fill
+  engine's per-slice pipelines and retransmit SRAM A's read data on the
+  horizontal layers alone. The scan swap had dropped 6,981 of the 7,160
+  west-end registers from their placement region (mended); keeping them
+  did not move the overflow.
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`). A timing ECO on the routed slice was tried
@@ -106,10 +109,11 @@ for the protocol models.
 | `make ci` | The test command: sign-off lock, design and bench of both levels and mutants of the top, beside the flow through the slice's global placement with the floorplan check and early sign-off of both levels | about 25 minutes on 15 cores (the flow on 8 threads, sign-off on 6) |
 | `make slice-place`, `make slice-abstract`, `make top-place` | Synthesis and placement of each level, each stage saving a database under `build/` | about 8, 2 and 10 minutes on 8 threads |
 | `make slice-timing`, `make top-timing` | Setup and hold at placement in both modes | under a minute each |
+| `make top-cts` | The top's clock tree and its timing repair, after placement | about 15 minutes on 6 threads (`top_route_8`) |
 | `make model` | Both Murphi models, outside CI | about 4 minutes on 2 threads |
 | `make xprop` | The four-state reset simulation in Icarus; `make xprop-broken` is its failing case without reset | about 20 minutes, most of it Icarus elaboration |
 | `make slice-route`, `make slice-gds`, `make stage-handoff LEVEL=rcc_slice` | The slice's tree, routing, fill, final database, GDS and hand-off views (GDS, LEF, Liberty at each corner written in a session of its own, netlist, SPEF, SDC of each mode, pin file) under `build/rcc_slice/handoff` | about 2 hours 10 minutes on 8 threads after placement, 76 minutes of it in detailed routing (`slice_route_2`) |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | not completed: the top does not route yet (`runs/top_route_1.rst`) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | not completed: the top does not route yet (`runs/top_route_3.rst`) |
 | `signoff run signoff/rcc_slice.toml -j 8 --record` | The whole sign-off of the routed slice | about 20 minutes on 8 cores (`slice_route_2`) |
 | `make own-checks`, `make own-checks-broken` | The targets that the sign-off command does not measure, and the same checks on faulty inputs | about 5 minutes on 2 threads |
 | `make scan-sim LEVEL=rcc_slice`, `make scan-sim-broken LEVEL=rcc_slice` | Traces and flushes every chain of a final netlist, and the same on a copy with one link moved | about 4 minutes each |
