@@ -197,3 +197,28 @@ vertical: 816 in one column at x = 420 to 440 um across slice 1, from the
 south strip to the north strip, and small spots of 35 along the south
 strip. These settings are now the top's; the column over slice 1 is the
 next thing to read, on the slice's abstract, before a full global route.
+
+Global route of ``top_route_8`` with the new adjustments
+--------------------------------------------------------
+
+The flow's own global route stage (``make grt``, 4 threads), with the
+adjustments above and nothing else changed, converged for the first time
+on the top, after 28 extra passes, 6 min 22 s of routing after pin
+access::
+
+  Layer    Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+  M2        1087617   382913     35.21%       0 /  0 / 0
+  M3        1437819   260300     18.10%       0 /  0 / 0
+  M4        1062743   398193     37.47%       0 /  0 / 0
+  M5        1039470    57887      5.57%       0 /  0 / 0
+  M6         805055   202775     25.19%       0 /  0 / 0
+  M7         786739     2246      0.29%       0 /  0 / 0
+  Total     6219443  1304314     20.97%       0 /  0 / 0
+  [INFO GRT-0018] Total wirelength: 854031 um
+
+With global-route parasitics, hold repair then found 2,708 endpoints
+missing hold, the worst -102.9 ps on the AXI4 read data into the fill
+engine's upper beat (fabric_clk to core_clk), against 10.4 ps met with
+placement parasitics. That repair and the incremental route after it had
+not finished when this record was written; the stage's database was not
+saved, and detailed routing has not been started.

@@ -23,9 +23,9 @@ The design is **not signed off**. The RTL is frozen at commit `68c99b0`
 (`runs/rtl_freeze.rst`). The slice is routed, has its GDS and hand-off
 views, and has had a whole `signoff run` (`SIGNOFF FAIL`, every miss in
 `signoff/pending`). The top is placed and has its clock tree, but global
-routing has not converged yet, so the top has no routed database, GDS or
-whole `signoff run`, and there is no flat timing across the hierarchy yet
-(`runs/top_route_3.rst`).
+routing has only just converged (`top_route_8`, before its repair), so the
+top has no routed database, GDS or whole `signoff run`, and there is no
+flat timing across the hierarchy yet (`runs/top_route_3.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ whole `signoff run`, and there is no flat timing across the hierarchy yet
 | Top setup slack, SS, func | 0 or more | -81.2 ps after the tree's repair, placement parasitics | `top_route_8` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
 | Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
-| Top global route | no overflow | did not converge; 8,927 overflow after 3 passes, most in the south strip under slice 1 | `top_route_8` |
+| Top global route | no overflow | 0 overflow before the stage's repair (28 extra passes); its hold repair and incremental route not finished | `top_route_8` |
 | Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
 | Top size, own logic | 28,000 cells at most | 44,313 cells at synthesis, not judged by a whole run | `top_placement_4` |
 | Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
@@ -60,19 +60,20 @@ at WINDOW 90 and 64 that set WINDOW to 64.
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- The top does not route yet. Its clock tree now keeps gated and plain
+- The top is not routed yet. Its clock tree now keeps gated and plain
   registers within about 25 ps of each other at the slow corner and the
   fabric tree nearer hold, which took the hold buffers after the tree from
   7,548 to 4,147 (`top_route_8`, `runs/top_route_3.rst`). Most of those left are paths
   from plain registers into gated ones: the gate tree leaves the register
   tree at the clock port, so the 5% derate falls on almost all of both
-  branches. Global routing still overflows (8,927 after three passes in
-  `top_route_8`), mostly in the south strip under the west corner of
-  slice 1, which carries the slices' memory request buses, the fill
-  engine's per-slice pipelines and retransmit SRAM A's read data on the
-  horizontal layers alone. The scan swap had dropped 6,981 of the 7,160
-  west-end registers from their placement region (mended); keeping them
-  did not move the overflow.
+  branches. Global routing converged for the first time in `top_route_8`
+  (0 overflow), once less capacity was held back on each layer; the
+  stage's hold repair with global-route parasitics then found 2,708
+  endpoints short (worst -102.9 ps, AXI4 read data into the fill engine),
+  and that repair and the incremental route had not finished, so the top
+  has no saved global route and no detailed route yet. The scan swap had
+  dropped 6,981 of the 7,160 west-end registers from their placement
+  region (mended).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`). A timing ECO on the routed slice was tried
