@@ -51,4 +51,4 @@ slice_route_3,rcc_slice,route (stopped sign-off),func,-16.0,,,0,0,126913,,,,slic
 top_route_8,rcc_top,clock tree repair,func,-81.2,-3816.2,10.4,,,58741,,,,top_route_3.rst
 top_route_8,rcc_top,global route (stopped),func,,,,8927 after 3 passes,,,,,,top_route_3.rst
 top_route_8b,rcc_top,global route (3-pass diagnostic),func,,,,3835 after 3 passes,,,,,,top_route_3.rst
-top_route_8c,rcc_top,global route (before the stage's repair),func,,,,0,,,,,,top_route_3.rst
+top_route_8c,rcc_top,global route,func,-1584.4,-380226.8,-1498.7,0,,62883,,,,top_route_3.rst

@@ -219,6 +219,31 @@ access::
 With global-route parasitics, hold repair then found 2,708 endpoints
 missing hold, the worst -102.9 ps on the AXI4 read data into the fill
 engine's upper beat (fabric_clk to core_clk), against 10.4 ps met with
-placement parasitics. That repair and the incremental route after it had
-not finished when this record was written; the stage's database was not
-saved, and detailed routing has not been started.
+placement parasitics. It inserted 1,837 hold buffers in about 40 minutes
+and ended at its margin::
+
+  [INFO RSZ-0032] Inserted 1837 hold buffers.
+
+The incremental route after it wrote no congestion report (none is
+written without overflow), antennas were clean, and the stage saved its
+database (62,883 instances). Its closing report, on global-route
+parasitics with scan held off again, is far from the repair's own end
+and is not explained yet::
+
+  tns max -380226.8
+  worst slack max -1584.4
+  worst slack min -1498.7
+
+A report of the saved database on global-route parasitics (one run, 4
+threads) shows the setup path: a net of one load carries 115.2 fF, and
+the inverter behind it takes 1.66 ns::
+
+  Fanout   Cap   Slew   Delay    Time
+       2  115.2  620.0  115.0  1187.3 ^ _44776_/Y (OA21x2_ASAP7_75t_R)
+       1    0.6  500.2 1659.8  2847.1 v _49696_/Y (INVx1_ASAP7_75t_R)
+  -1584.4   slack (VIOLATED)  u_retransmit_queue.fifo_used[1][2] to rtx_data[19]
+
+With setup at -81.2 ps after the tree's repair, that load points at a
+route that the incremental pass after the hold repair drew far longer
+than its cells are apart, which is still to be checked on the guides. The
+hold path was not read. Detailed routing has not been started.

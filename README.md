@@ -23,8 +23,9 @@ The design is **not signed off**. The RTL is frozen at commit `68c99b0`
 (`runs/rtl_freeze.rst`). The slice is routed, has its GDS and hand-off
 views, and has had a whole `signoff run` (`SIGNOFF FAIL`, every miss in
 `signoff/pending`). The top is placed and has its clock tree, but global
-routing has only just converged (`top_route_8`, before its repair), so the
-top has no routed database, GDS or whole `signoff run`, and there is no
+routing has only just converged (`top_route_8`), and its detailed route
+has not started, so the top has no routed database, GDS or whole
+`signoff run`, and there is no
 flat timing across the hierarchy yet (`runs/top_route_3.rst`).
 
 | Target | Specification | Measured | Run |
@@ -38,7 +39,7 @@ flat timing across the hierarchy yet (`runs/top_route_3.rst`).
 | Top setup slack, SS, func | 0 or more | -81.2 ps after the tree's repair, placement parasitics | `top_route_8` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
 | Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
-| Top global route | no overflow | 0 overflow before the stage's repair (28 extra passes); its hold repair and incremental route not finished | `top_route_8` |
+| Top global route | no overflow | 0 overflow (28 extra passes); after the stage's hold repair (1,837 buffers) its report reads -1,584.4 ps setup and -1,498.7 ps hold, not explained yet | `top_route_8` |
 | Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
 | Top size, own logic | 28,000 cells at most | 44,313 cells at synthesis, not judged by a whole run | `top_placement_4` |
 | Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
@@ -69,9 +70,10 @@ judges it:
   branches. Global routing converged for the first time in `top_route_8`
   (0 overflow), once less capacity was held back on each layer; the
   stage's hold repair with global-route parasitics then found 2,708
-  endpoints short (worst -102.9 ps, AXI4 read data into the fill engine),
-  and that repair and the incremental route had not finished, so the top
-  has no saved global route and no detailed route yet. The scan swap had
+  endpoints short (worst -102.9 ps, AXI4 read data into the fill engine)
+  and inserted 1,837 hold buffers. The stage's closing report then read
+  -1,584.4 ps setup and -1,498.7 ps hold, far from the repair's own end,
+  which is still to be explained; detailed routing has not started. The scan swap had
   dropped 6,981 of the 7,160 west-end registers from their placement
   region (mended).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
