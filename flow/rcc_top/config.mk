@@ -130,3 +130,9 @@ export BLOCK_TAP_DROP = 2.0
 export CLOCK_EARLY = u_axi_master.r_entry_id* u_axi_master.fabric_toggle* u_reset.u_fabric_sync.sync_out*
 export CLOCK_HOLD_TARGET = 10
 export CLOCK_SETUP_FLOOR = 60
+
+# Detailed route: the top's router took 2 h 27 min for ten passes on 12
+# threads (top_route_11), so its passes are bounded and the markers that
+# remain go to the routed database's ECO; a marker file every two passes
+export DETAIL_ROUTE_END_ITER = 10
+export DETAIL_ROUTE_REPORT_STEP = 2

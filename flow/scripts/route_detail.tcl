@@ -27,7 +27,19 @@ check_placement -verbose
 global_connect
 
 # Route
-detailed_route -output_drc $::env(OUT)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# A level may bound the router's passes (DETAIL_ROUTE_END_ITER), so that a
+# run that does not converge still ends with a database and a marker file;
+# a marker file is written every DETAIL_ROUTE_REPORT_STEP passes
+set end_iter 64
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+  set end_iter $::env(DETAIL_ROUTE_END_ITER)
+}
+set report_args {}
+if {[info exists ::env(DETAIL_ROUTE_REPORT_STEP)]} {
+  set report_args [list -drc_report_iter_step $::env(DETAIL_ROUTE_REPORT_STEP)]
+}
+detailed_route -output_drc $::env(OUT)/reports/route_drc.rpt -droute_end_iter $end_iter \
+  {*}$report_args -verbose 1
 check_antennas
 check_supplies
 
