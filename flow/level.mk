@@ -16,7 +16,7 @@ SHELL := /bin/bash
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE = mkdir -p $(OUT)/logs $(OUT)/reports && $(OPENROAD) $(PROJECT_DIR)/flow/$(2) 2>&1 | tee $(OUT)/logs/$(1).log
 
-.PHONY: synth floorplan gpl place cts-tree cts grt route gds timing abstract handoff
+.PHONY: synth floorplan gpl place cts-tree cts grt route eco gds timing abstract handoff
 
 # Synthesis
 synth: $(OUT)/1_synth.v
@@ -65,7 +65,13 @@ $(OUT)/5_1_global_route.odb: $(OUT)/4_2_cts_repair.odb $(PROJECT_DIR)/flow/scrip
 	$(call STAGE,5_1_global_route,scripts/route_global.tcl)
 $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(PROJECT_DIR)/flow/scripts/route_detail.tcl
 	$(call STAGE,5_2_detail_route,scripts/route_detail.tcl)
-$(OUT)/6_final.odb: $(OUT)/5_2_detail_route.odb $(PROJECT_DIR)/flow/scripts/final.tcl
+# A level with ECO_ROUTE = 1 repairs timing on the routed database first
+ROUTED_STAGE = $(if $(filter 1,$(ECO_ROUTE)),5_3_eco,5_2_detail_route)
+export ROUTED_STAGE
+eco: $(OUT)/5_3_eco.odb
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(PROJECT_DIR)/flow/scripts/route_eco.tcl
+	$(call STAGE,5_3_eco,scripts/route_eco.tcl)
+$(OUT)/6_final.odb: $(OUT)/$(ROUTED_STAGE).odb $(PROJECT_DIR)/flow/scripts/final.tcl
 	$(call STAGE,6_final,scripts/final.tcl)
 
 # GDS: the cells' and blocks' layouts merged under the routed DEF; the

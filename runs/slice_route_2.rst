@@ -102,6 +102,50 @@ again over the existing wires and stood at 751,306 markers at 30% of its
 first pass. The ECO script was taken out of the flow, and the slack misses
 stay open.
 
+Whole sign-off run with the bench of ``mutants_3``
+--------------------------------------------------
+
+``signoff run signoff/rcc_slice.toml -j 3 --record`` ran again on this
+database with signoff 1.6d and the bench that catches 27 of the 30 slice
+mutants (35 min 38 s on 3 threads): ``SIGNOFF OPEN rcc_slice``, 23 checks
+passed, among them mutants (2 of 2 items), coverage, gatesim, drc, lvs and
+routing. Open, each in ``signoff/pending``: ``rtl`` (the same 9 registers
+and 6 SRAM inputs, a ``tool:`` row), ``ir`` (1.2496% on VSS, 1.2197% on
+VDD), ``slack`` and ``electrical`` (``scan_in[3]``). The 17 recorded figures
+equal those in ``runs/signoff.csv``.
+
+Second timing ECO on this database
+----------------------------------
+
+``flow/scripts/route_eco.tcl`` repeats the round in a form of its own:
+parasitics extracted from the routed wires and read for each corner,
+``remove_fillers``, ``global_route -start_incremental``, a buffer for each
+bare scan input, setup repair with ``scan_en`` and ``test_mode`` at 0, hold
+repair with them released, legalisation with every unchanged cell locked,
+the wires destroyed of each net whose pins changed or whose cells moved or
+changed, ``global_route -end_incremental``, fill and ``detailed_route``.
+On this database (a scratch copy, 2 threads, margins of 10 ps)::
+
+  ECO before, functional: tns max -61.2, worst slack max -28.5, worst slack min -1.4
+  Ports: 1 input ports given a buffer
+  [INFO RSZ-0051] Resized 27 instances: 7 up, 0 up match, 0 down, 20 VT
+  [INFO RSZ-0032] Inserted 18 hold buffers.
+  ECO repaired, on the old wires, functional: tns max 0.0, worst slack max 11.0, worst slack min 10.2
+  ECO: 95 nets changed, 0 nets with markers rerouted
+
+The extracted slack before the repair equals sign-off's (-28.5 ps, TNS
+-61.2 ps). The detailed router then ran its first pass in the mode that
+keeps routed nets (OpenROAD skips every net with wires in its first
+three passes), and stood at 0 markers at 20% of the pass and 752,467 at
+30%, as in the first try, so the run was stopped. A run of
+``detailed_route`` alone on the untouched database (the same scratch copy,
+3 threads) stood at 0, 0 and 374 markers at 10, 20 and 30% of its first
+pass, and was stopped there for memory (it held 17.5 GB beside the top's
+detailed route). So the jump comes from a step of the round, not from the
+router's reading of a routed database. Which step (the incremental global
+route, the new fill, the destroyed wires) is not found yet, and the script
+is not part of any level's flow (``ECO_ROUTE`` is unset at both levels).
+
 Own checks
 ----------
 

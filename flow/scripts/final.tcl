@@ -1,7 +1,11 @@
 # Final database, netlist and parasitics
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
-load_stage $::env(OUT)/5_2_detail_route.odb
+set routed 5_2_detail_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed $::env(ROUTED_STAGE)
+}
+load_stage $::env(OUT)/$routed.odb
 global_connect
 check_supplies
 save_stage 6_final
