@@ -142,8 +142,10 @@ three passes), and stood at 0 markers at 20% of the pass and 752,467 at
 3 threads) stood at 0, 0 and 374 markers at 10, 20 and 30% of its first
 pass, and was stopped there for memory (it held 17.5 GB beside the top's
 detailed route). So the jump comes from a step of the round, not from the
-router's reading of a routed database. Which step (the incremental global
-route, the new fill, the destroyed wires) is not found yet, and the script
+router's reading of a routed database. The round with its fill moved after
+the detailed route jumped the same way (0 markers at 20%, 752,455 at 30%),
+so the fill is not the cause either. The incremental global route and the
+destroyed wires are left to try; the script
 is not part of any level's flow (``ECO_ROUTE`` is unset at both levels).
 
 Own checks
