@@ -43,10 +43,11 @@ pictures:
 	    PIC_WIDTH=$$([ $$level = rcc_top ] && echo 1400 || echo 800) $${PYTHON_EXE:-python3} scripts/layout_picture.py || exit 1; \
 	done
 
-# Picture of the slice's routed GDS, drawn by KLayout
+# Pictures of the routed levels' GDS, drawn by KLayout
 .PHONY: gds-pictures
 gds-pictures:
 	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(BUILD_DIR)/rcc_slice/6_final.gds runs/pictures/rcc_slice_routed.png 1000
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(BUILD_DIR)/rcc_top/6_final.gds runs/pictures/rcc_top_routed.png 1400 260
 
 # Slice netlist against the RTL where the sign-off rtl check pairs widened
 # memory words by name

@@ -55,3 +55,6 @@ top_route_8c,rcc_top,global route,func,-1584.4,-380226.8,-1498.7,0,,62883,,,,top
 top_route_9,rcc_top,global route (stopped in hold repair),func,-139.5,,,0,,,,,,top_route_9.rst
 top_route_10,rcc_top,global route (stopped: clock net detoured),func,-74.0,-14930.9,,0,,,,,,top_route_9.rst
 top_route_11,rcc_top,global route (guides drawn direct),func,-192.6,-15833.2,-17.5,0,,60331,,,,top_route_9.rst
+top_route_12,rcc_top,detailed route (11 passes),func,,,,0,486,167377,,,,top_route_12.rst
+top_route_12,rcc_top,sign-off,func,-191.5,-17830.0,-25.5,,486,,7911.4,,7.0,top_route_12.rst
+top_route_12,rcc_top,flat timing,func,-342.9,-20352.0,-25.5,,,,,,,top_route_12.rst

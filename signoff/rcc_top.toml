@@ -2,6 +2,11 @@ include = ["signoff/rcc_top.limits.toml", "signoff/rcc_top.bumps.toml"]
 design = "designs/rcc_top.json"
 # Time-outs stretched for a design of this size
 patience = 3
+# The chip's clock controller divides fabric_clk by two from the source of
+# core_clk with rising edges aligned, and the SDC times the two together
+# (the specification's Clocks section), so their paths are timed, not
+# crossings
+related_clocks = [["core_clk", "fabric_clk"]]
 
 [files]
 synth = "build/rcc_top/1_synth.v"
@@ -31,6 +36,17 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "the chip's reset controller drives both resets asynchronously to the clocks"
 
+# Scan inputs into the slices' scan ports: in the functional mode scan_en
+# is 0, so each slice's scan flops take D and scan_in reaches no register
+# state; the SDC drops their setup check there, which makes them
+# asynchronous inputs to this check. Shift mode times the chains in full.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_slice*.scan_in*"]
+modes = ["func"]
+reason = "scan data, read by the slices' scan flops only in shift mode (scan_en = 1); in the functional mode it reaches no register state"
+
 # Slice partition, hardened apart
 [[macro]]
 name = "rcc_slice"
@@ -58,6 +74,45 @@ model = ["macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+
+# AXI4 fields that the interface specification fixes (AXI4 port section)
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+]
+reason = "every burst is one 16-byte beat at CTX_BASE + qpn x 16, so the four low address bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]",
+  "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+  "axi_awlen[0]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]",
+  "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+  "axi_arsize[0]", "axi_arsize[1]", "axi_awsize[0]", "axi_awsize[1]",
+  "axi_arburst[1]", "axi_awburst[1]",
+]
+reason = "single-beat bursts of 16 bytes in INCR mode: length 0, size 4 and burst 1, so these bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[5]", "axi_arid[6]", "axi_arid[7]", "axi_awid[7]"]
+reason = "a read id is {3'b0, slice, mshr} and a write id {1'b0, slot}, so these id bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid[7]"]
+reason = "write ids carry 0 in bit 7, so the returned id's bit 7 names no slot and is not read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "sack_data[0]", "sack_data[1]", "sack_data[2]", "sack_data[3]",
+  "sack_data[4]", "sack_data[5]", "sack_data[6]", "sack_data[7]",
+]
+reason = "bits 7 to 0 of a SACK record are reserved and ignored (interface specification, SACK record)"
 
 # Scan flops are swapped in after synthesis
 [[inserted]]

@@ -16,18 +16,21 @@ ends, the tag SRAM at the north end of the centre and the miss queue at its
 south end. The top after its clock tree and its repair (run `top_route_8`)
 is in `runs/pictures/rcc_top_clock_tree.png`: the west end, the four slices
 in one row and the two retransmit SRAMs in the slice 0-1 and 2-3 channels.
+The routed top (run `top_route_12`) is in `runs/pictures/rcc_top_routed.png`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `68c99b0`
-(`runs/rtl_freeze.rst`). The slice is routed, has its GDS and hand-off
-views, and has had a whole `signoff run` (`SIGNOFF FAIL`, every miss in
-`signoff/pending`). The top is placed, has its clock tree and a
-global route whose detoured nets are drawn direct for the detailed router
-(`top_route_11`, `runs/top_route_9.rst`); its detailed route had not
-finished when this state landed, so the top has no routed database, GDS or
-whole `signoff run`, and there is no flat timing across the hierarchy
-yet.
+(`runs/rtl_freeze.rst`). Both levels are routed and have their GDS, and
+each has had a whole `signoff run`. The slice's is `SIGNOFF OPEN` (rtl, ir,
+slack and electrical, each in `signoff/pending`). The top's detailed route
+stops after 11 passes with 486 router markers (`top_route_12`,
+`runs/top_route_12.rst`); its whole run gave `SIGNOFF FAIL` with 18 checks
+passed, two failures that were the configuration's (mended since), and the
+rest in `signoff/pending`: slack, routing, lvs and drc at the router's
+markers, ir, clocks, electrical, constrained and levels. Flat timing across
+the hierarchy, the own checks and the top's scan shift simulation ran on
+that database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,19 +40,23 @@ yet.
 | Hole credit loop | 4 cycles | 5 cycles, not met | `make known-misses` (`+test=hole_credit_loop`) |
 | Slice setup slack, SS, func, routed | 0 or more | -28.5 ps, 6 endpoints | `slice_route_2` sign-off |
 | Slice hold slack, routed | 0 or more | -1.2 ps at SS, one scan input | `slice_route_2` sign-off |
-| Top setup slack, SS, func | 0 or more | -81.2 ps after the tree's repair, placement parasitics | `top_route_8` |
+| Top setup slack, SS, func, routed | 0 or more | -191.5 ps, 336 endpoints (AXI4 read ids into the victim buffer's search) | `top_route_12` sign-off |
+| Top hold slack, routed | 0 or more | -25.5 ps at FF, 502 endpoints (notice ingress) | `top_route_12` sign-off |
+| Flat timing, SS setup / FF hold, func | 0 or more | -342.9 ps (notice ingress into slice 0's notice port) / -25.5 ps | `make flat-timing` on `top_route_12` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
 | Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
 | Top global route | no overflow | 0 overflow (34 extra passes); after repair and with the detoured nets drawn direct, -192.6 ps setup and -17.5 ps hold on global-route parasitics | `top_route_11` |
+| Top routing | no marker | 486 router markers after 11 bounded passes, at two channel mouths in the south strip; 52 LVS shorts, 47 DRC markers | `top_route_12` sign-off |
 | Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
-| Top size, own logic | 28,000 cells at most | 44,313 cells at synthesis, not judged by a whole run | `top_placement_4` |
+| Top size, own logic | 28,000 cells at most | 44,306 cells at synthesis, size check passed | `top_route_12` sign-off |
 | Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
 | Outline | about 6 to 1 | 874 x 146 um (5.99 to 1) | `flow/rcc_top/config.mk` |
 | Top channels | 12 um at most | 11.968 um | `flow/rcc_top/config.mk` |
-| SLVT share | 32% at most at each level | slice 16.0%, top 6.1% at placement | `slice_route_2`, `top_placement_4` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met (2.62% with denser straps, `slice_route_3`, not kept); top not run | `slice_route_2` sign-off |
+| SLVT share | 32% at most at each level | slice 16.0%, top 7.0%, 14.2% over all | `make own-checks` on `slice_route_2` and `top_route_12` |
+| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met (2.62% with denser straps, `slice_route_3`, not kept); top 5.2% on VDD at the north strip, not met | `slice_route_2` and `top_route_12` sign-off |
 | Slice clock | skew 33.4 ps at most (own bound) | skew 75.2 ps at SS and 46.9 ps at FF, insertion 317.9 ps at SS | `make own-checks` on `slice_route_2` |
-| Scan chains | 20, each flushed | slice's 4 traced and flushed; top not on a final netlist | `make scan-sim` on `slice_route_2` |
+| Top clock | skew 33.4 ps at most (own bound) | core_clk 142.3 ps at SS, 145.7 ps across the hierarchy; insertion 656.5 ps; port register skew 77.9 ps against sign-off's 55.6 ps | `make own-checks` and sign-off on `top_route_12` |
+| Scan chains | 20, each flushed | all 20 traced and flushed on the top's final netlist (43,076 flops), the slice's 4 on its own | `make scan-sim` on `slice_route_2` and `top_route_12` |
 | Coverage of lines and branches | 90% | slice 100% / 99.72%, top 99.39% / 99.31% | `mutants_3`, `runs/mutants_3.rst` |
 | Mutants caught, all / control | 85% / 70% | slice 90% / 95%, top 96.7% / 90% | `mutants_3`, `runs/mutants_3.rst` |
 | No control output unknown after reset | none | none in 1,016 cycles | `make xprop`, `runs/xprop_1.rst` |
@@ -62,21 +69,31 @@ at WINDOW 90 and 64 that set WINDOW to 64.
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- The top is not routed yet. Its clock tree keeps gated and plain
-  registers within about 25 ps of each other at the slow corner
-  (`top_route_8`, `runs/top_route_3.rst`). The global route
-  converges (0 overflow), but the south strip under slices 0 and 1 has no
-  horizontal track to spare, and the route after the hold repair sends
-  the slice clock trunk and about 25 signal nets round the north strip.
-  The stage now draws those nets' guides direct, routes clock nets on M4
-  to M7 as the tree was built for, and repairs setup in the functional
-  mode (`runs/top_route_9.rst`). Read from the saved guides, the worst
-  setup path is -192.6 ps (AXI4 read ids into the victim buffer's search)
-  and the worst hold path -17.5 ps (`top_route_11`).
+- The top's router leaves 486 markers after its 11 bounded passes, at slice
+  1's south-west corner and at the mouth of the slice 1-2 channel, where the
+  south strip's east-west buses meet the retransmit SRAM's pins and the
+  slices' south pins (`runs/top_route_12.rst`). Those places need fewer
+  cells or fewer crossing nets before the next route.
+- Top timing: setup -191.5 ps from the AXI4 read ids into the victim
+  buffer's search, hold -25.5 ps at FF in the notice ingress, and a flat
+  setup path of -342.9 ps into slice 0's notice port that the hierarchical
+  analysis does not show (not yet explained).
+- Top static drop 5.2% at the north strip, against 2%; the 9 um strip's grid
+  was not looked into.
+- Top clocks: port register skew over the sign-off bound, 135 fill-engine
+  clock pins over the clock slew limit, and skew of 142.3 ps against the
+  own bound.
+- One tie cell drives all 34 constant AXI4 output bits (4.34 ns of slew),
+  and 291 buffer pins of long nets are over the slew limit.
+- `scan_in[19]` reaches the fabric_clk chain with no bound in the functional
+  mode (`constrained`).
+- A timing ECO stage on the routed database (`make stage-eco`, not in either
+  level's flow) repaired the slice to +11.0 ps setup and +10.2 ps hold on the
+  old wires, but the detailed router's first pass then jumped to 752,467
+  markers (`runs/slice_route_2.rst`).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
-  (`runs/slice_route_2.rst`). A timing ECO on the routed slice was tried
-  and failed, because the detailed router routed every net again.
+  (`runs/slice_route_2.rst`).
 - The sign-off `rtl` check pairs the slice's widened `mshr_set` memory
   words by name and reports 9 registers different. `make rtl-check` stands
   in for it (a `tool:` row in `signoff/pending`; tried again with signoff
@@ -87,8 +104,6 @@ judges it:
   failing test.
 - S4 keeps about 38 ps of setup slack, not the 150 ps asked for.
 - The slice's utilization and clock skew miss their targets.
-- Flat timing, the top's own checks and its scan shift simulation need the
-  routed top.
 
 ## Tools
 
@@ -109,14 +124,18 @@ for the protocol models.
 | `make slice-timing`, `make top-timing` | Setup and hold at placement in both modes | under a minute each |
 | `make top-cts` | The top's clock tree and its timing repair, after placement | about 15 minutes on 6 threads (`top_route_8`) |
 | `make top-grt` | The top's global route, its repair and the direct guides of detoured nets | about 42 minutes on 8 threads (`top_route_11`) |
-| `make top-route` | The top's detailed route and final database | not finished: 689 markers after 10 passes in 2 h 27 min on 12 threads (`top_route_11`) |
+| `make top-route` | The top's detailed route (bounded at 11 passes) and final database | 2 h 27 min on 12 threads, 486 markers left, up to 23 GB (`top_route_12`) |
+| `make top-gds` | The top's GDS with the cells' and the slice's layouts | under a minute |
+| `signoff run signoff/rcc_top.toml -j 13 --record` | The whole sign-off of the routed top | about 32 minutes on 13 cores, most of it drc (`top_route_12`) |
+| `make flat-timing`, `make flat-timing-broken` | Flat timing of the top with the four slice netlists and both levels' sign-off parasitics, both modes at SS and FF; and the same with a tighter clock, which must fail | about 13 minutes on 2 threads (`top_route_12`) |
+| `make stage-eco LEVEL=...` | The timing ECO round on the routed database (`flow/scripts/route_eco.tcl`), in neither level's flow yet | not finished (`runs/slice_route_2.rst`) |
 | `make model` | Both Murphi models, outside CI | about 4 minutes on 2 threads |
 | `make xprop` | The four-state reset simulation in Icarus; `make xprop-broken` is its failing case without reset | about 20 minutes, most of it Icarus elaboration |
 | `make slice-route`, `make slice-gds`, `make stage-handoff LEVEL=rcc_slice` | The slice's tree, routing, fill, final database, GDS and hand-off views (GDS, LEF, Liberty at each corner written in a session of its own, netlist, SPEF, SDC of each mode, pin file) under `build/rcc_slice/handoff` | about 2 hours 10 minutes on 8 threads after placement, 76 minutes of it in detailed routing (`slice_route_2`) |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | not completed: the top does not route yet (`runs/top_route_3.rst`) |
-| `signoff run signoff/rcc_slice.toml -j 8 --record` | The whole sign-off of the routed slice | about 20 minutes on 8 cores (`slice_route_2`) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | not run end to end yet; its parts add up to about 7 hours on 8 to 13 threads (slice about 2 h 10 min, top about 4 h with its detailed route, sign-off about 1 h) |
+| `signoff run signoff/rcc_slice.toml -j 8 --record` | The whole sign-off of the routed slice | about 20 minutes on 8 cores, 36 minutes on 3 (`slice_route_2`) |
 | `make own-checks`, `make own-checks-broken` | The targets that the sign-off command does not measure, and the same checks on faulty inputs | about 5 minutes on 2 threads |
-| `make scan-sim LEVEL=rcc_slice`, `make scan-sim-broken LEVEL=rcc_slice` | Traces and flushes every chain of a final netlist, and the same on a copy with one link moved | about 4 minutes each |
+| `make scan-sim LEVEL=rcc_slice`, `make scan-sim-broken LEVEL=rcc_slice` (or `LEVEL=rcc_top`) | Traces and flushes every chain of a final netlist, and the same on a copy with one link moved | about 4 minutes each for the slice, 5 and 9 for the top on 1 thread |
 | `make rtl-check` | The slice netlist against the RTL where the sign-off `rtl` check pairs widened memory words by name | about 10 minutes on 2 threads |
 | `make known-misses` | The listed miss `+test=hole_credit_loop`, which passes only while it fails as listed | about 11 minutes to build the bench, under a second to run |
 | `make pictures`, `make gds-pictures` | The layout pictures under `runs/pictures` | under a minute |
