@@ -69,7 +69,8 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(PROJECT_DIR)/flow/scr
 ROUTED_STAGE = $(if $(filter 1,$(ECO_ROUTE)),5_3_eco,5_2_detail_route)
 export ROUTED_STAGE
 eco: $(OUT)/5_3_eco.odb
-$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(PROJECT_DIR)/flow/scripts/route_eco.tcl
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(PROJECT_DIR)/flow/scripts/route_eco.tcl $(PROJECT_DIR)/flow/scripts/route_eco_extract.tcl
+	$(call STAGE,5_3_eco_extract,scripts/route_eco_extract.tcl)
 	$(call STAGE,5_3_eco,scripts/route_eco.tcl)
 $(OUT)/6_final.odb: $(OUT)/$(ROUTED_STAGE).odb $(PROJECT_DIR)/flow/scripts/final.tcl
 	$(call STAGE,6_final,scripts/final.tcl)

@@ -144,9 +144,14 @@ pass, and was stopped there for memory (it held 17.5 GB beside the top's
 detailed route). So the jump comes from a step of the round, not from the
 router's reading of a routed database. The round with its fill moved after
 the detailed route jumped the same way (0 markers at 20%, 752,455 at 30%),
-so the fill is not the cause either. The incremental global route and the
-destroyed wires are left to try; the script
-is not part of any level's flow (``ECO_ROUTE`` is unset at both levels).
+so the fill is not the cause either. A plain detailed route on the untouched
+database with ``extract_parasitics`` run just before it in the same session
+stood at 0, 0 and 755,632 markers at 10, 20 and 30%: the extraction is the
+step at fault; why it changes what the router then reads was not looked
+into. The round now extracts in a session of
+its own (``flow/scripts/route_eco_extract.tcl``) and reads that SPEF. It
+has not been run through since, and the script is not part of any level's
+flow (``ECO_ROUTE`` is unset at both levels).
 
 Own checks
 ----------

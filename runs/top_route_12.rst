@@ -137,6 +137,14 @@ before. The rest stand in ``signoff/pending``:
   waits for the next run.
 * ``levels``: the slice's own whole run is OPEN.
 
+A second whole run with the mended configuration and these rows
+(``signoff run signoff/rcc_top.toml -j 13 --record``, 30 min 28 s) gave::
+
+  SIGNOFF OPEN rcc_top (not signed off): 20 passed; open: routing, ir, drc,
+  lvs, slack, clocks, electrical, constrained, levels
+
+with the same figures as the first run.
+
 Flat timing
 -----------
 

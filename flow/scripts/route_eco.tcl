@@ -10,8 +10,8 @@
 # detailed route's marker file may be rerouted too (ECO_REROUTE_MARKERS).
 #
 # Not yet in use: on the slice the detailed router's first pass jumped from
-# 0 to 752,467 markers at 30% after this round, while on the untouched
-# database it did not (runs/slice_route_2.rst).
+# 0 to 752,467 markers at 30% when the extraction ran in this session
+# (runs/slice_route_2.rst); it now runs in a session of its own.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 load_stage $::env(OUT)/5_2_detail_route.odb 1
@@ -27,10 +27,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Parasitics of the routed wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OUT)/5_3_eco_in.spef
+# Parasitics of the routed wires, extracted in a session of their own
+# (route_eco_extract.tcl), read for each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OUT)/5_3_eco_in.spef
 }
@@ -180,7 +178,8 @@ check_antennas
 check_supplies
 save_stage 5_3_eco
 
-# Slack on the new wires
+# Slack on the new wires, once the database is saved
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT)/5_3_eco_out.spef
 foreach corner {slow fast} {

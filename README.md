@@ -25,10 +25,11 @@ The design is **not signed off**. The RTL is frozen at commit `68c99b0`
 each has had a whole `signoff run`. The slice's is `SIGNOFF OPEN` (rtl, ir,
 slack and electrical, each in `signoff/pending`). The top's detailed route
 stops after 11 passes with 486 router markers (`top_route_12`,
-`runs/top_route_12.rst`); its whole run gave `SIGNOFF FAIL` with 18 checks
-passed, two failures that were the configuration's (mended since), and the
-rest in `signoff/pending`: slack, routing, lvs and drc at the router's
-markers, ir, clocks, electrical, constrained and levels. Flat timing across
+`runs/top_route_12.rst`); its whole run is `SIGNOFF OPEN` with 20 checks passed
+and the rest in `signoff/pending`: slack, routing, lvs and drc at the
+router's markers, ir, clocks, electrical, constrained and levels (a first
+run had also failed crossings and structure on the configuration, mended
+since). Flat timing across
 the hierarchy, the own checks and the top's scan shift simulation ran on
 that database.
 
@@ -90,7 +91,10 @@ judges it:
 - A timing ECO stage on the routed database (`make stage-eco`, not in either
   level's flow) repaired the slice to +11.0 ps setup and +10.2 ps hold on the
   old wires, but the detailed router's first pass then jumped to 752,467
-  markers (`runs/slice_route_2.rst`).
+  markers. The cause is the parasitic extraction in the same session (a
+  plain detailed route after `extract_parasitics` jumped the same way), so
+  the extraction now runs in a session of its own; the stage has not been
+  run through since (`runs/slice_route_2.rst`).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`).
