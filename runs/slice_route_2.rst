@@ -149,9 +149,12 @@ database with ``extract_parasitics`` run just before it in the same session
 stood at 0, 0 and 755,632 markers at 10, 20 and 30%: the extraction is the
 step at fault; why it changes what the router then reads was not looked
 into. The round now extracts in a session of
-its own (``flow/scripts/route_eco_extract.tcl``) and reads that SPEF. It
-has not been run through since, and the script is not part of any level's
-flow (``ECO_ROUTE`` is unset at both levels).
+its own (``flow/scripts/route_eco_extract.tcl``) and reads that SPEF. On
+the same scratch copy (4 threads) it repaired the same way (+11.0 ps setup,
++10.2 ps hold on the old wires), and its detailed route stood at 0, 0 and
+494 markers at 10, 20 and 30% of the first pass, against 752,467 before.
+The script is not part of any level's flow yet (``ECO_ROUTE`` is unset at
+both levels).
 
 Own checks
 ----------

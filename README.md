@@ -93,8 +93,8 @@ judges it:
   old wires, but the detailed router's first pass then jumped to 752,467
   markers. The cause is the parasitic extraction in the same session (a
   plain detailed route after `extract_parasitics` jumped the same way), so
-  the extraction now runs in a session of its own; the stage has not been
-  run through since (`runs/slice_route_2.rst`).
+  the extraction now runs in a session of its own, and the first pass then
+  stood at 494 markers at 30% (`runs/slice_route_2.rst`).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`).
