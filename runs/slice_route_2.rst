@@ -153,7 +153,11 @@ its own (``flow/scripts/route_eco_extract.tcl``) and reads that SPEF. On
 the same scratch copy (4 threads) it repaired the same way (+11.0 ps setup,
 +10.2 ps hold on the old wires), and its detailed route stood at 0, 0 and
 494 markers at 10, 20 and 30% of the first pass, against 752,467 before.
-The script is not part of any level's flow yet (``ECO_ROUTE`` is unset at
+The first pass ended at 1,298 markers after 31 min (409 M1 and 600 M2
+metal spacing among them, most likely at the fill placed again before the
+route), and the run was stopped in its second pass at the end of the
+session, so the round has no routed result yet. The script is not part of
+any level's flow yet (``ECO_ROUTE`` is unset at
 both levels).
 
 Own checks

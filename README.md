@@ -94,7 +94,8 @@ judges it:
   markers. The cause is the parasitic extraction in the same session (a
   plain detailed route after `extract_parasitics` jumped the same way), so
   the extraction now runs in a session of its own, and the first pass then
-  stood at 494 markers at 30% (`runs/slice_route_2.rst`).
+  ended at 1,298 markers, not 752,467; the round was stopped in its second
+  pass (`runs/slice_route_2.rst`).
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`).
