@@ -166,14 +166,16 @@ foreach net [concat $touched [dict values $marked]] {
 puts "ECO: [llength $touched] nets changed, [dict size $marked] nets with markers rerouted"
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_eco.rpt
 
-# Route the destroyed nets; every other wire stays
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Route the destroyed nets; every other wire stays. Fill goes back in
+# after the route, as in the flow: placed before it, the first pass on the
+# slice ended at 1,298 markers, 1,009 of them M1 and M2 spacing
 set end_iter 64
 if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
   set end_iter $::env(DETAIL_ROUTE_END_ITER)
 }
 detailed_route -output_drc $::env(OUT)/reports/route_eco_drc.rpt -droute_end_iter $end_iter -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
 check_antennas
 check_supplies
 save_stage 5_3_eco
