@@ -725,7 +725,10 @@ with no exception. A transfer between them is a one-period path of core_clk.
 The core side knows which of its cycles starts a fabric cycle from a toggle
 flop in the fabric domain that it samples, so it launches towards the fabric
 only in the second core cycle of a fabric cycle and samples the fabric only in
-the first.
+the first. The fill engine reads one level of the fabric side in both core
+cycles, since it transfers nothing. It holds back a fill request of the slice
+whose read response heads the master's read queue, taken or not, so that the
+read and the lookup never spend the slice's fill credit in one cycle.
 
 The core_clk root is the south-centre pin. The top trunk drives each slice's
 clock pin earlier than the top's own leaves by the slice's insertion delay, so

@@ -19,6 +19,7 @@ module rcc_axi_master
   output logic [4:0] read_id,
   output logic [LINE_W-1:0] read_data,
   input  logic read_take,
+  output logic [SLICES-1:0] read_waiting,
 
   // write-back
   input  logic wb_valid,
@@ -348,6 +349,15 @@ module rcc_axi_master
   assign read_data = r_entry_data[0];
   assign r_stale = link_start & r_entry_valid[0] & ~r_head_known;
   assign read_done = read_valid & read_take;
+
+  // flag the head entry's slice, taken or not
+  // The fill engine's pick reads these flags instead of read_take, whose path from the head's id through
+  // the read-return logic left the pick too little of its core cycle.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      read_waiting[s] = r_entry_valid[0] & (r_entry_id[0][4:3] == s[1:0]);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

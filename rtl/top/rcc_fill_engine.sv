@@ -49,6 +49,7 @@ module rcc_fill_engine
   input  logic [4:0] read_id,
   input  logic [LINE_W-1:0] read_data,
   output logic read_take,
+  input  logic [SLICES-1:0] read_waiting,
 
   // events
   output logic fill_served,
@@ -169,7 +170,9 @@ module rcc_fill_engine
     assign head_complete[s] = (buffer_used[s] != '0) & (head_last[s] | ((buffer_used[s] >= 2) & next_last[s]));
 
     // a fill request needs the lookup token and the slice's fill credit; an eviction needs both beats and room
-    assign eligible[s] = head_complete[s] & (head_is_evict[s] ? insert_ready : (~lookup_last & ~evict_last & (fill_credits[s] != 2'd0) & ~read_use[s]));
+    // A fill request also waits while a read response of its slice heads the read queue, so that the
+    // two never spend the one fill credit in one cycle.
+    assign eligible[s] = head_complete[s] & (head_is_evict[s] ? insert_ready : (~lookup_last & ~evict_last & (fill_credits[s] != 2'd0) & ~read_waiting[s]));
     assign pop_count[s] = pick[s] ? (head_last[s] ? 2'd1 : 2'd2) : 2'd0;
 
     always_ff @(posedge clk) begin

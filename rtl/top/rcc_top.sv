@@ -161,6 +161,7 @@ module rcc_top
   logic [4:0] read_id;
   logic [LINE_W-1:0] read_data;
   logic read_take;
+  logic [SLICES-1:0] read_waiting;
   logic wb_valid;
   logic [6:0] wb_slot;
   logic [QPN_W-1:0] wb_qpn;
@@ -347,6 +348,7 @@ module rcc_top
     .read_id(read_id),
     .read_data(read_data),
     .read_take(read_take),
+    .read_waiting(read_waiting),
     .fill_served(fill_served),
     .victim_hit(victim_hit)
   );
@@ -413,6 +415,7 @@ module rcc_top
     .read_id(read_id),
     .read_data(read_data),
     .read_take(read_take),
+    .read_waiting(read_waiting),
     .wb_valid(wb_valid),
     .wb_slot(wb_slot),
     .wb_qpn(wb_qpn),
