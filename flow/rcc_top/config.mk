@@ -38,6 +38,8 @@ export CORE_MARGIN = 1.08
 export SLICE_X = 80.016 279.984 479.952 679.920
 export SLICE_Y = 16.0
 export MACRO_HALO = 2.0
+# Gap between each retransmit SRAM and the slice east of it, in um
+export QUEUE_EAST_GAP = 0.5
 
 # Units held in the west end, beside the AXI4 pins and the victim SRAM
 export WEST_END_UNITS = u_victim_buffer u_axi_master u_fill_engine u_sweep

@@ -59,9 +59,22 @@ set_output_delay {*}$fabric_edge -max 1220 $axi_outputs
 set_output_delay {*}$fabric_edge -min 0 $axi_outputs
 
 # Budget the east ports: scan and test
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chain 19 holds the fabric_clk registers alone, so its input is budgeted
+# against fabric_clk. Budgeted against core_clk, its false setup path left
+# a crossing into fabric_clk with no bound.
+set test_inputs [get_ports {scan_en test_mode}]
+set core_scan_names {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_names "scan_in\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_names]
+set fabric_scan_input [get_ports {scan_in[19]}]
 set_input_delay {*}$core_edge -max 500 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
+set_input_delay {*}$core_edge -max 500 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_input_delay {*}$fabric_edge -max 500 $fabric_scan_input
+set_input_delay {*}$fabric_edge -min 0 $fabric_scan_input
 set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 

@@ -35,13 +35,16 @@ set slice_x $::env(SLICE_X)
 # violations after detailed routing. Upright, each leaves a gap of
 # (channel - width) / 2 to the slices on either side, and the strip stays
 # free for the east-west buses.
+# Each stands against the east slice, so that the whole gap lies on its
+# pin side: centred, its 210 pins escaped through two 1.8 um gaps, and the
+# wires over the SRAM into the east one left 219 router markers at its
+# mouth (top_route_12).
 set queue_master [[ord::get_db] findMaster fakeregfile_128x64]
 set queue_width [expr {[$queue_master getWidth] / double($units)}]
-set channel_width [expr {[lindex $::env(SLICE_X) 1] - [lindex $::env(SLICE_X) 0] - $slice_width}]
-set queue_gap [expr {($channel_width - $queue_width) / 2}]
+set queue_gap $::env(QUEUE_EAST_GAP)
 foreach name $queues west {0 2} {
-  set channel_x [expr {([lindex $slice_x $west] + $slice_width + [lindex $slice_x [expr {$west + 1}]]) / 2}]
-  place_on_tracks $name [expr {$channel_x - $queue_width / 2}] $slice_y R0
+  set east_x [lindex $slice_x [expr {$west + 1}]]
+  place_on_tracks $name [expr {$east_x - $queue_gap - $queue_width}] $slice_y R0
 }
 
 # Stand the victim SRAM in the west end next to slice 0, pins facing west

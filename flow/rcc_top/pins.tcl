@@ -48,4 +48,42 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Give each load of a tie cell a tie of its own
+# Synthesis leaves one TIELO for every constant AXI4 output, and its net
+# then ran the length of the west edge to 34 port buffers at 4.34 ns of
+# slew, which the resizer leaves alone on a constant net.
+set tie_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set output [lindex [$inst getITerms] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  set loads [concat $loads [$net getBTerms]]
+  foreach load [lrange $loads 1 end] {
+    incr tie_count
+    set tie [odb::dbInst_create $block $master "[$inst getName]_split_$tie_count"]
+    set tie_net [odb::dbNet_create $block "[$net getName]_split_$tie_count"]
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    $load disconnect
+    $load connect $tie_net
+  }
+}
+puts "Ties: $tie_count added, one for each further load"
+
 save_stage 2_3_pins

@@ -38,6 +38,19 @@ if {[file exists $spef]} {
   read_sdc $::env(PROJECT_DIR)/flow/$::env(LEVEL)/func.sdc
   estimate_parasitics -placement
 }
-write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) \
-  $::env(OUT)/$::env(DESIGN_NAME)_$view.lib
-puts "Abstract: $::env(DESIGN_NAME)_$view.lib written"
+set model $::env(OUT)/$::env(DESIGN_NAME)_$view.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) $model
+
+# Give every input the cells' 320 ps transition limit
+# The model's arcs are constants taken at an ideal edge, and it sets no
+# limit of its own, so the level above neither saw nor repaired a 1.83 ns
+# edge into a slice input, which flat timing showed 269 ps slower.
+set file [open $model]
+set text [read $file]
+close $file
+set limited [regsub -all {(\n\s*)direction : input;} $text "&\\1max_transition : 320;"]
+set count [regexp -all {max_transition : 320;} $limited]
+set file [open $model w]
+puts -nonewline $file $limited
+close $file
+puts "Abstract: $::env(DESIGN_NAME)_$view.lib written, $count inputs limited to 320 ps"
