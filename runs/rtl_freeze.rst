@@ -32,3 +32,26 @@ test that would justify a change:
      - ``top_route_1``
    * - Top size, 44,313 cells at synthesis against 28,000 planned
      - ``top_placement_4``; no whole sign-off of the top yet
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``4a8752f``
+     - The fill engine's pick waits on ``read_waiting``, the slice of the
+       read response at the head of the AXI4 master's read queue, in place
+       of ``read_take``
+     - ``top_route_12`` sign-off, setup/func/SS -191.5 ps from
+       ``u_axi_master.r_entry_id[0][3]`` to
+       ``u_victim_buffer.search_qpn[15]``: about 20 logic levels from the
+       fabric register through the read-return logic into the pick. The new
+       term keeps the fill credit from being spent twice in one cycle and
+       leaves about 12 levels. Top bench 16 of 16, coverage 99.389% of lines
+       and 99.311% of branches, mutants 29 of 30 (control 18 of 20), as at
+       ``mutants_3``; ``+test=hole_credit_loop`` still fails as listed. Not
+       yet synthesized or timed.

@@ -154,11 +154,21 @@ the same scratch copy (4 threads) it repaired the same way (+11.0 ps setup,
 +10.2 ps hold on the old wires), and its detailed route stood at 0, 0 and
 494 markers at 10, 20 and 30% of the first pass, against 752,467 before.
 The first pass ended at 1,298 markers after 31 min (409 M1 and 600 M2
-metal spacing among them, most likely at the fill placed again before the
-route), and the run was stopped in its second pass at the end of the
-session, so the round has no routed result yet. The script is not part of
-any level's flow yet (``ECO_ROUTE`` is unset at
-both levels).
+metal spacing among them), and the run was stopped in its second pass at
+the end of the session.
+
+A third round (commit ``d734901``, 4 threads) placed the fill after the
+detailed route instead of before it. The first pass again ended at exactly
+1,298 markers in 29 min, with the same 409 M1 and 600 M2 spacing markers,
+so the fill is not their cause. M1 carries no routed wire here, so those
+markers lie between cell shapes, which points at the legalised new and
+resized cells; the marker file is written only at the end of the route, so
+their places were not read. The second pass stood at 1,218, 1,163 and
+1,091 markers at 30, 60 and 80% when the kernel ended the run for memory
+(21 GB, beside the slice's own detailed route and a global route of the
+top; the round ran with the highest OOM score so that they were spared).
+The round thus converges slowly and has no routed result. The script is
+not part of any level's flow (``ECO_ROUTE`` is unset at both levels).
 
 Own checks
 ----------
