@@ -91,6 +91,15 @@ set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 puts "flat timing: $mode $corner setup WNS $setup_wns TNS $setup_tns ($setup_failing endpoints), hold WNS $hold_wns TNS $hold_tns ($hold_failing endpoints)"
 
+# Count pins over their transition limit
+# A cell's delay past the top of its slew table is extrapolated, so a
+# path through such a pin is not a trusted figure either.
+set slew_failing [sta::max_slew_violation_count]
+puts "flat timing: $mode $corner $slew_failing pins over their transition limit"
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+puts $report [sta::redirect_string_end]
+
 # Keep the worst paths of each side
 foreach side {max min} {
   sta::redirect_string_begin
@@ -100,5 +109,5 @@ foreach side {max min} {
 close $report
 
 set row [open $::env(FLAT_ROWS) w]
-puts $row [join [list $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing [llength $unannotated]] ,]
+puts $row [join [list $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing [llength $unannotated] $slew_failing] ,]
 close $row

@@ -170,13 +170,16 @@ flat-timing:
 	@FLAT_DIR=$(FLAT_DIR) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
 	  FLAT_CSV=$(CHECK_DIR)/flat_timing.csv FLAT_SUMMARY=$(CHECK_DIR)/flat_timing.rpt tclsh $(CHECK_SCRIPTS)/flat_summary.tcl
 
-# The same analysis with 1 ns more setup uncertainty on core_clk must fail
+# The same analysis with 1 ns more setup uncertainty on core_clk and a
+# 1 ps transition limit must fail on both
 flat-timing-broken:
 	rm -rf $(FLAT_DIR)-broken
 	mkdir -p $(FLAT_DIR)-broken
 	echo 'set_clock_uncertainty -setup 1033.4 [get_clocks core_clk]' > $(FLAT_DIR)-broken/tighter.sdc
+	echo 'set_max_transition 1 [current_design]' >> $(FLAT_DIR)-broken/tighter.sdc
 	$(call flat_session,func,slow,$(FLAT_DIR)-broken,$(FLAT_DIR)-broken/tighter.sdc)
 	! FLAT_DIR=$(FLAT_DIR)-broken FLAT_MODES=func FLAT_CORNERS=slow FLAT_CSV=$(FLAT_DIR)-broken/flat_timing.csv \
 	  FLAT_SUMMARY=$(FLAT_DIR)-broken/flat_timing.rpt tclsh $(CHECK_SCRIPTS)/flat_summary.tcl
 	grep -q '^func,slow,-' $(FLAT_DIR)-broken/flat_timing.csv
-	@echo "flat timing broken: PASS, the tighter clock fails"
+	grep -q '^func,slow,.*,[1-9][0-9]*,FAIL$$' $(FLAT_DIR)-broken/flat_timing.csv
+	@echo "flat timing broken: PASS, the tighter clock and transition limit fail"
