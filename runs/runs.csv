@@ -58,3 +58,8 @@ top_route_11,rcc_top,global route (guides drawn direct),func,-192.6,-15833.2,-17
 top_route_12,rcc_top,detailed route (11 passes),func,,,,0,486,167377,,,,top_route_12.rst
 top_route_12,rcc_top,sign-off,func,-191.5,-17830.0,-25.5,,486,,7911.4,,7.0,top_route_12.rst
 top_route_12,rcc_top,flat timing,func,-342.9,-20352.0,-25.5,,,,,,,top_route_12.rst
+top_route_13,rcc_top,global route,func,-347.6,-7357.4,-7.6,0,,61269,,,,top_route_13.rst
+slice_route_4,rcc_slice,clock tree repair,func,-1.5,-1.5,14.5,,,55906,,,,slice_route_4.rst
+slice_route_4,rcc_slice,global route,func,-32.9,-222.5,10.7,0,,56468,,,,slice_route_4.rst
+slice_route_4,rcc_slice,detailed route,func,,,,0,0,126927,,,,slice_route_4.rst
+slice_route_4,rcc_slice,sign-off,func,-18.5,-26.1,2.1,,0,54182,7664.0,,,slice_route_4.rst

@@ -71,31 +71,43 @@ Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
 - The top's router leaves 486 markers after its 11 bounded passes, at slice
-  1's south-west corner and at the mouth of the slice 1-2 channel, where the
-  south strip's east-west buses meet the retransmit SRAM's pins and the
-  slices' south pins (`runs/top_route_12.rst`). Those places need fewer
-  cells or fewer crossing nets before the next route.
+  1's south-west corner and at the mouth of the slice 1-2 channel
+  (`runs/top_route_12.rst`). The retransmit SRAMs now stand against the
+  slice east of them, so that their pins escape through one 3.1 um gap on
+  their pin side, and the first global route of the scratch run
+  `top_route_13` needed 18 extra passes to reach no overflow, against 34;
+  no detailed route has run on that floorplan yet.
 - Top timing: setup -191.5 ps from the AXI4 read ids into the victim
-  buffer's search, hold -25.5 ps at FF in the notice ingress, and a flat
-  setup path of -342.9 ps into slice 0's notice port that the hierarchical
-  analysis does not show (not yet explained).
-- Top static drop 5.2% at the north strip, against 2%; the 9 um strip's grid
-  was not looked into.
+  buffer's search (`top_route_12`), which commit `4a8752f` shortens by
+  about 8 logic levels (not yet timed), hold -25.5 ps at FF in the notice
+  ingress, and the flat path of -342.9 ps into slice 0's
+  `notice_req_data[63]`. That path takes a 1.83 ns edge, which the slice's
+  timing views did not see: their arcs are constants taken at an ideal
+  edge, and they set no transition limit. The views now limit every input
+  to 320 ps, and flat timing counts pins over their limit and fails on any.
+  At global route, `top_route_13`'s worst path is the core reset into the
+  sweep's credit pipeline (-347.6 ps), on a net that the incremental route
+  after repair made longer than the repair assumed.
+- Top static drop 5.2% at the north strip and 3.17% at the slices' pins
+  (`top_route_12`). The grid now packs M8, puts M7 straps over the slices'
+  middles and keeps 1 um above the slices; sign-off's own IR script read
+  1.34% and 1.21% on `top_route_12` with only the grid rebuilt. The next
+  whole run must confirm it.
 - Top clocks: port register skew over the sign-off bound, 135 fill-engine
   clock pins over the clock slew limit, and skew of 142.3 ps against the
   own bound.
-- One tie cell drives all 34 constant AXI4 output bits (4.34 ns of slew),
-  and 291 buffer pins of long nets are over the slew limit.
-- `scan_in[19]` reaches the fabric_clk chain with no bound in the functional
-  mode (`constrained`).
+- The tie cell's 34 AXI4 port buffers (4.34 ns of slew) now have a tie
+  each; 291 buffer pins of long nets were over the slew limit
+  (`top_route_12`).
+- `scan_in[19]`, the fabric_clk chain's input, is now budgeted against
+  fabric_clk, so its false setup path no longer leaves a crossing without a
+  bound; not yet judged by a whole run.
 - A timing ECO stage on the routed database (`make stage-eco`, not in either
-  level's flow) repaired the slice to +11.0 ps setup and +10.2 ps hold on the
-  old wires, but the detailed router's first pass then jumped to 752,467
-  markers. The cause is the parasitic extraction in the same session (a
-  plain detailed route after `extract_parasitics` jumped the same way), so
-  the extraction now runs in a session of its own, and the first pass then
-  ended at 1,298 markers, not 752,467; the round was stopped in its second
-  pass (`runs/slice_route_2.rst`).
+  level's flow) repaired the slice to +11.0 ps setup and +10.2 ps hold on
+  the old wires. Its detailed route starts at 1,298 markers after the first
+  pass (409 M1 and 600 M2 spacing, with or without fill in place) and
+  converges slowly (1,091 at 80% of the second pass, when it was ended for
+  memory); `runs/slice_route_2.rst`.
 - Slice setup (-28.5 ps), hold on `scan_in[3]` and its missing port buffer,
   and the slice's static drop of 1.25% at the upright miss-queue SRAM
   (`runs/slice_route_2.rst`).
