@@ -167,7 +167,16 @@ their places were not read. The second pass stood at 1,218, 1,163 and
 1,091 markers at 30, 60 and 80% when the kernel ended the run for memory
 (21 GB, beside the slice's own detailed route and a global route of the
 top; the round ran with the highest OOM score so that they were spared).
-The round thus converges slowly and has no routed result. The script is
+The round thus converges slowly and has no routed result. The router's
+own checker (``drt::check_drc``, 3 threads, 40 GB) on the database right
+after the round's legalisation, with every old wire still in place, found
+696 markers against 622 on the routed database before the round (which the
+router had closed at 0; the bare checker's tile-edge markers), the 74 more
+being 38 shorts and 32 minimum-area markers where legalised cells met old
+wires, and no M1 spacing marker at all. So the 409 M1 markers arise in the
+router's own ECO pass, most likely at new pin accesses; destroying every
+wire and keeping the guides, a full detailed route of about 70 minutes
+here, is the next thing to try. The script is
 not part of any level's flow (``ECO_ROUTE`` is unset at both levels).
 
 Own checks
