@@ -157,7 +157,20 @@ if {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)} {
   }
   close $rpt
 }
-foreach net [concat $touched [dict values $marked]] {
+# Every signal wire, when asked for (ECO_DESTROY_ALL): the detailed route
+# then draws every net again along the guides, in place of an ECO pass
+# over old wires
+set rerouted [concat $touched [dict values $marked]]
+if {[info exists ::env(ECO_DESTROY_ALL)] && $::env(ECO_DESTROY_ALL)} {
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend rerouted $net
+    }
+  }
+  puts "ECO: every signal wire destroyed ([llength $rerouted] nets)"
+}
+foreach net $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
