@@ -10,28 +10,31 @@ corner. The specification is in `doc/`.
 
 ![The routed slice](runs/pictures/rcc_slice_routed.png)
 
-The routed slice (run `slice_route_2`, drawn from its GDS by
+The routed slice (run `slice_route_5`, drawn from its GDS by
 `scripts/gds_picture.py`): the four line SRAMs stand in two pairs at the
 ends, the tag SRAM at the north end of the centre and the miss queue at its
 south end. The top after its clock tree and its repair (run `top_route_8`)
 is in `runs/pictures/rcc_top_clock_tree.png`: the west end, the four slices
 in one row and the two retransmit SRAMs in the slice 0-1 and 2-3 channels.
-The routed top (run `top_route_12`) is in `runs/pictures/rcc_top_routed.png`.
+The routed top (run `top_route_14`) is in `runs/pictures/rcc_top_routed.png`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `68c99b0`
-(`runs/rtl_freeze.rst`). Both levels are routed and have their GDS, and
-each has had a whole `signoff run`. The slice's is `SIGNOFF OPEN` (rtl, ir,
-slack and electrical, each in `signoff/pending`). The top's detailed route
-stops after 11 passes with 486 router markers (`top_route_12`,
-`runs/top_route_12.rst`); its whole run is `SIGNOFF OPEN` with 20 checks passed
-and the rest in `signoff/pending`: slack, routing, lvs and drc at the
-router's markers, ir, clocks, electrical, constrained and levels (a first
-run had also failed crossings and structure on the configuration, mended
-since). Flat timing across
-the hierarchy, the own checks and the top's scan shift simulation ran on
-that database.
+(`runs/rtl_freeze.rst`; one change since, `4a8752f`, with its reason).
+`make signoff` has built both levels from an empty build folder to routed
+databases, GDS and hand-off views in 6 h 25 min on 14 threads (run
+`release_1`, `runs/release_1.rst`: the slice `slice_route_5`, the top
+`top_route_14`). In the same run the slice's whole sign-off is `SIGNOFF
+OPEN` (rtl, ir and slack, each in `signoff/pending`). The top's detailed
+route stops after its 11 bounded passes with 281 router markers, all in
+the south strip. The run was ended during the top's sign-off, so its
+scan shift simulations, flat timing and own checks did not run on
+`top_route_14`; the top's figures below that name `top_route_12` come
+from the last top that had them. `top_route_12`'s whole run is `SIGNOFF
+OPEN` with 20 checks passed and the rest in `signoff/pending`; the rows
+for slack and electrical give `top_route_14`'s figures from the part of
+its run that finished.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,16 +42,16 @@ that database.
 | Transmit notices accepted per cycle, sustained | 1.0 | 1.000 | same |
 | SACK hit to retransmit request | 14 cycles at most | 11 cycles | `+test=latency`, same |
 | Hole credit loop | 4 cycles | 5 cycles, not met | `make known-misses` (`+test=hole_credit_loop`) |
-| Slice setup slack, SS, func, routed | 0 or more | -28.5 ps, 6 endpoints | `slice_route_2` sign-off |
-| Slice hold slack, routed | 0 or more | -1.2 ps at SS, one scan input | `slice_route_2` sign-off |
-| Top setup slack, SS, func, routed | 0 or more | -191.5 ps, 336 endpoints (AXI4 read ids into the victim buffer's search) | `top_route_12` sign-off |
-| Top hold slack, routed | 0 or more | -25.5 ps at FF, 502 endpoints (notice ingress) | `top_route_12` sign-off |
+| Slice setup slack, SS, func, routed | 0 or more | -18.5 ps, 4 endpoints, -26.1 ps in all | `slice_route_5` sign-off (`make signoff`, `runs/release_1.rst`) |
+| Slice hold slack, routed | 0 or more | +2.1 ps at FF | `slice_route_5` sign-off |
+| Top setup slack, SS, func, routed | 0 or more | -180.0 ps, 350 endpoints, -13.71 ns in all (notice ingress) | `top_route_14` sign-off (`make signoff`) |
+| Top hold slack, routed | 0 or more | -24.4 ps at SS and -17.1 ps at FF, func (notice and SACK inputs into the ingress registers); AXI4 output hold in shift mode -12.8 ps at FF | `top_route_14` sign-off |
 | Flat timing, SS setup / FF hold, func | 0 or more | -342.9 ps (notice ingress into slice 0's notice port) / -25.5 ps | `make flat-timing` on `top_route_12` |
 | S4 setup slack kept for the hole threshold change | 150 ps | about +38 ps, not met | placement of commit `1711a86` (scratch build) |
-| Slice routing | no marker | 0 router markers, DRC passed | `slice_route_2` sign-off |
-| Top global route | no overflow | 0 overflow (34 extra passes); after repair and with the detoured nets drawn direct, -192.6 ps setup and -17.5 ps hold on global-route parasitics | `top_route_11` |
-| Top routing | no marker | 486 router markers after 11 bounded passes, at two channel mouths in the south strip; 52 LVS shorts, 47 DRC markers | `top_route_12` sign-off |
-| Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_2` sign-off |
+| Slice routing | no marker | 0 router markers, DRC and LVS passed | `slice_route_5` sign-off |
+| Top global route | no overflow | 0 overflow (11 extra passes); after repair and with the detoured nets drawn direct, -146.6 ps setup and -16.2 ps hold on global-route parasitics | `top_route_14` |
+| Top routing | no marker | 281 router markers after 11 bounded passes, 230 of them at the mouth of the slice 1-2 channel (486 in `top_route_12`, with 52 LVS shorts and 47 DRC markers) | `top_route_14` (`make signoff`) |
+| Slice size | 44,000 cells at most | 49,477 cells at synthesis, size check passed | `slice_route_5` sign-off |
 | Top size, own logic | 28,000 cells at most | 44,306 cells at synthesis, size check passed | `top_route_12` sign-off |
 | Slice utilization | 46% (44 to 48) | 49.4%, not met | `make own-checks` on `slice_route_2` |
 | Outline | about 6 to 1 | 874 x 146 um (5.99 to 1) | `flow/rcc_top/config.mk` |
@@ -70,17 +73,16 @@ at WINDOW 90 and 64 that set WINDOW to 64.
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- The top's router leaves 486 markers after its 11 bounded passes, at slice
-  1's south-west corner and at the mouth of the slice 1-2 channel
-  (`runs/top_route_12.rst`). The retransmit SRAMs now stand against the
-  slice east of them, so that their pins escape through one 3.1 um gap on
-  their pin side, and the first global route of the scratch run
-  `top_route_13` needed 18 extra passes to reach no overflow, against 34;
-  no detailed route has run on that floorplan yet.
-- Top timing: setup -191.5 ps from the AXI4 read ids into the victim
-  buffer's search (`top_route_12`), which commit `4a8752f` shortens by
-  about 8 logic levels (not yet timed), hold -25.5 ps at FF in the notice
-  ingress, and the flat path of -342.9 ps into slice 0's
+- The top's router leaves 281 markers after its 11 bounded passes
+  (`top_route_14`), 230 of them at the mouth of the slice 1-2 channel in
+  the south strip and 51 at slice 1's south-west corner, which held most
+  of `top_route_12`'s 486. The floorplan mends (a tie cell for each load,
+  the retransmit SRAMs against the east slice, the new grid) took the
+  global route from 34 extra passes to 11.
+- Top timing: setup -180.0 ps at SS, now worst in the notice ingress
+  (`top_route_14`; `top_route_12` read -191.5 ps from the AXI4 read ids,
+  which commit `4a8752f` shortened), hold -24.4 ps at SS and -17.1 ps at
+  FF at the ingress inputs, and the flat path of -342.9 ps into slice 0's
   `notice_req_data[63]`. That path takes a 1.83 ns edge, which the slice's
   timing views did not see: their arcs are constants taken at an ideal
   edge, and they set no transition limit. The views now limit every input
@@ -96,9 +98,9 @@ judges it:
 - Top clocks: port register skew over the sign-off bound, 135 fill-engine
   clock pins over the clock slew limit, and skew of 142.3 ps against the
   own bound.
-- The tie cell's 34 AXI4 port buffers (4.34 ns of slew) now have a tie
-  each; 291 buffer pins of long nets were over the slew limit
-  (`top_route_12`).
+- Slew: with a tie cell for each load the 4.34 ns tie net of
+  `top_route_12` is gone; 143 pins at SS still exceed 0.32 ns, up to
+  0.607 ns on wire buffers of long nets (`top_route_14`).
 - `scan_in[19]`, the fabric_clk chain's input, is now budgeted against
   fabric_clk, so its false setup path no longer leaves a crossing without a
   bound; not yet judged by a whole run.
@@ -141,7 +143,7 @@ for the protocol models.
 | `make slice-timing`, `make top-timing` | Setup and hold at placement in both modes | under a minute each |
 | `make top-cts` | The top's clock tree and its timing repair, after placement | about 15 minutes on 6 threads (`top_route_8`) |
 | `make top-grt` | The top's global route, its repair and the direct guides of detoured nets | about 42 minutes on 8 threads (`top_route_11`) |
-| `make top-route` | The top's detailed route (bounded at 11 passes) and final database | 2 h 27 min on 12 threads, 486 markers left, up to 23 GB (`top_route_12`) |
+| `make top-route` | The top's detailed route (bounded at 11 passes) and final database | 3 h 19 min on 14 threads, 281 markers left, up to 24.6 GB (`top_route_14`); 2 h 27 min on 12 threads in `top_route_12` |
 | `make top-gds` | The top's GDS with the cells' and the slice's layouts | under a minute |
 | `signoff run signoff/rcc_top.toml -j 13 --record` | The whole sign-off of the routed top | about 32 minutes on 13 cores, most of it drc (`top_route_12`) |
 | `make flat-timing`, `make flat-timing-broken` | Flat timing of the top with the four slice netlists and both levels' sign-off parasitics, both modes at SS and FF; and the same with a tighter clock, which must fail | about 13 minutes on 2 threads (`top_route_12`) |
@@ -149,7 +151,7 @@ for the protocol models.
 | `make model` | Both Murphi models, outside CI | about 4 minutes on 2 threads |
 | `make xprop` | The four-state reset simulation in Icarus; `make xprop-broken` is its failing case without reset | about 20 minutes, most of it Icarus elaboration |
 | `make slice-route`, `make slice-gds`, `make stage-handoff LEVEL=rcc_slice` | The slice's tree, routing, fill, final database, GDS and hand-off views (GDS, LEF, Liberty at each corner written in a session of its own, netlist, SPEF, SDC of each mode, pin file) under `build/rcc_slice/handoff` | about 2 hours 10 minutes on 8 threads after placement, 76 minutes of it in detailed routing (`slice_route_2`) |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | not run end to end yet; its parts add up to about 7 hours on 8 to 13 threads (slice about 2 h 10 min, top about 4 h with its detailed route, sign-off about 1 h) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | about 7 h 30 min on 14 threads: the slice 2 h 4 min, the top 4 h 21 min (3 h 19 min of it in detailed routing, up to 24.6 GB), then the top's sign-off (about 31 min) and the own steps (about 30 min); `release_1` ran to the top's sign-off, which was ended (`runs/release_1.rst`) |
 | `signoff run signoff/rcc_slice.toml -j 8 --record` | The whole sign-off of the routed slice | about 20 minutes on 8 cores, 36 minutes on 3 (`slice_route_2`) |
 | `make own-checks`, `make own-checks-broken` | The targets that the sign-off command does not measure, and the same checks on faulty inputs | about 5 minutes on 2 threads |
 | `make scan-sim LEVEL=rcc_slice`, `make scan-sim-broken LEVEL=rcc_slice` (or `LEVEL=rcc_top`) | Traces and flushes every chain of a final netlist, and the same on a copy with one link moved | about 4 minutes each for the slice, 5 and 9 for the top on 1 thread |
