@@ -63,3 +63,10 @@ slice_route_4,rcc_slice,clock tree repair,func,-1.5,-1.5,14.5,,,55906,,,,slice_r
 slice_route_4,rcc_slice,global route,func,-32.9,-222.5,10.7,0,,56468,,,,slice_route_4.rst
 slice_route_4,rcc_slice,detailed route,func,,,,0,0,126927,,,,slice_route_4.rst
 slice_route_4,rcc_slice,sign-off,func,-18.5,-26.1,2.1,,0,54182,7664.0,,,slice_route_4.rst
+slice_route_5,rcc_slice,clock tree repair,func,-1.5,-1.5,14.5,,,,,,,release_1.rst
+slice_route_5,rcc_slice,global route,func,-32.9,-222.5,10.7,0,,,,,,release_1.rst
+slice_route_5,rcc_slice,detailed route,func,,,,0,0,,,,,release_1.rst
+slice_route_5,rcc_slice,sign-off,func,-18.5,-26.1,2.1,,0,54182,7664.0,,,release_1.rst
+top_route_14,rcc_top,clock tree repair,func,-99.9,-7581.0,13.3,,,59154,,,,release_1.rst
+top_route_14,rcc_top,global route,func,-146.6,-5671.0,-16.2,0,,61151,,,,release_1.rst
+top_route_14,rcc_top,detailed route (11 passes),func,,,,0,281,,,,,release_1.rst
