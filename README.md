@@ -57,7 +57,7 @@ its run that finished.
 | Outline | about 6 to 1 | 874 x 146 um (5.99 to 1) | `flow/rcc_top/config.mk` |
 | Top channels | 12 um at most | 11.968 um | `flow/rcc_top/config.mk` |
 | SLVT share | 32% at most at each level | slice 16.0%, top 7.0%, 14.2% over all | `make own-checks` on `slice_route_2` and `top_route_12` |
-| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met (2.62% with denser straps, `slice_route_3`, not kept); top 5.2% on VDD at the north strip, not met | `slice_route_2` and `top_route_12` sign-off |
+| Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met (2.62% with denser straps, `slice_route_3`, not kept); top 1.34% on VDD and 1.86% on VSS, met (5.2% in `top_route_12`, before the new top grid) | `slice_route_5` and `top_route_14` sign-off |
 | Slice clock | skew 33.4 ps at most (own bound) | skew 75.2 ps at SS and 46.9 ps at FF, insertion 317.9 ps at SS | `make own-checks` on `slice_route_2` |
 | Top clock | skew 33.4 ps at most (own bound) | core_clk 142.3 ps at SS, 145.7 ps across the hierarchy; insertion 656.5 ps; port register skew 77.9 ps against sign-off's 55.6 ps | `make own-checks` and sign-off on `top_route_12` |
 | Scan chains | 20, each flushed | all 20 traced and flushed on the top's final netlist (43,076 flops), the slice's 4 on its own | `make scan-sim` on `slice_route_2` and `top_route_12` |
@@ -90,11 +90,9 @@ judges it:
   At global route, `top_route_13`'s worst path is the core reset into the
   sweep's credit pipeline (-347.6 ps), on a net that the incremental route
   after repair made longer than the repair assumed.
-- Top static drop 5.2% at the north strip and 3.17% at the slices' pins
-  (`top_route_12`). The grid now packs M8, puts M7 straps over the slices'
-  middles and keeps 1 um above the slices; sign-off's own IR script read
-  1.34% and 1.21% on `top_route_12` with only the grid rebuilt. The next
-  whole run must confirm it.
+- The top's static drop is met with the new grid: 1.34% on VDD and
+  1.86% on VSS (`top_route_14`, against 5.2% and 3.17% in `top_route_12`);
+  the own IR split over both levels did not run on it.
 - Top clocks: port register skew over the sign-off bound, 135 fill-engine
   clock pins over the clock slew limit, and skew of 142.3 ps against the
   own bound.
