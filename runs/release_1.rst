@@ -18,14 +18,15 @@ start at 15:18 UTC)::
   signoff: signoff run of rcc_slice (7424 s)      beside the top's flow
   signoff: top_handoff                             (22903 s)
   signoff: signoff run of rcc_top (23085 s)
+  signoff: scan_slice (24737 s)              ended here
 
 The top's flow (synthesis to GDS) took 4 h 18 min and its views 3 min, so
 the build of both levels from an empty folder took 6 h 25 min on 14
-threads. The run was ended during the top's sign-off run, which starts at
-6 h 25 min and took about 31 minutes on ``top_route_12``; the scan shift
-simulations, flat timing and the own checks that follow it (about 30
-minutes from their parts) did not run. The command as a whole thus takes
-about 7 h 30 min here.
+threads. The top's sign-off run followed (28 minutes, to 6 h 53 min).
+The run was then ended in the slice's scan shift simulation, so the scan
+shift simulations, flat timing and the own checks (about 30 minutes from
+their parts) did not run. The command as a whole thus takes about 7 h
+25 min here.
 
 The judged runs compare no lock: the clone stands where the locked limits
 are not beside it (``N/A lock  there is no ../shared/lock``), so the
@@ -150,9 +151,41 @@ keeps its count. The picture ``runs/pictures/rcc_top_routed.png`` is
 drawn from this run's GDS, and ``runs/pictures/rcc_slice_routed.png``
 from ``slice_route_5``'s.
 
-This top has not been judged: its sign-off run was ended with the make
-run. The top's rows in ``signoff/pending`` therefore keep
-``top_route_12``'s figures.
+Its sign-off (``signoff run signoff/rcc_top.toml -j 14 --record``, 28
+minutes, 1,643 s of it in drc;
+``runs/excerpts/release_1/signoff_rcc_top.txt``)::
+
+  SIGNOFF FAIL rcc_top (not signed off): 19 passed; failed: ir,
+  constrained; open: routing, drc, lvs, slack, clocks, electrical, levels
+
+ir and constrained failed only on their pending rows ("nothing fails under
+the pending row: remove the row"), which were then removed:
+
+- ir: 1.34% on VDD and 1.86% on VSS against 2% (5.2% and 3.17% in
+  ``top_route_12``): the new top grid meets the drop.
+- constrained: ``scan_in[19]``, now budgeted against fabric_clk, no longer
+  leaves a crossing without a bound.
+- slack: setup -180.0 ps at SS, func, 350 of 20,855 endpoints, -13.71 ns
+  in all, worst from ``u_notice_ingress.read_ptr[0]`` to ``req_valid[0]``;
+  hold -24.4 ps at SS and -17.1 ps at FF in func (48 and 54 endpoints,
+  notice and SACK inputs into the ingress registers), -25.6 ps at SS in
+  shift; output hold of the AXI4 outputs in shift mode at FF, -12.8 ps on
+  116 of 325 ports (new).
+- electrical: 143 pins over 0.32 ns at SS, worst 0.607 ns on wire buffers
+  of long nets; the 4.34 ns tie net is gone.
+- clocks: the port register skew passes now; clock slew up to 118.6 ps at
+  TT on 120 of 9,708 clock pins (133.4 ps on 135 before).
+- routing 281 markers, lvs 33 shorts, drc 29 markers in four rules, all
+  at the router's marker places.
+- levels: the slice's run is OPEN.
+- Passed among the 19: rtl, equiv, coverage, gatesim, mutants, bench,
+  crossings, structure, grid, power (206.0 mW), size (44,338 cells at
+  synthesis).
+
+The steps after it (the scan shift simulations, flat timing and the own
+checks) were not run on this build: the run was ended during the slice's
+scan shift simulation. The README's figures for them still name
+``top_route_12`` and ``slice_route_2``.
 
 
 ECO probe with every wire destroyed

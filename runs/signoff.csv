@@ -21,16 +21,16 @@ rcc_top,bench_notice_per_cycle,1
 rcc_top,bench_sack_per_cycle,1
 rcc_top,bench_window_end_ns,14872
 rcc_top,bench_window_start_ns,10424
-rcc_top,cell_area_um2,7911.43
+rcc_top,cell_area_um2,7926.1
 rcc_top,core_area_um2,125230
 rcc_top,die_area_um2,127604
 rcc_top,excepted_endpoints,48
 rcc_top,exceptions,14
-rcc_top,hold_slack_ns,-0.025498
+rcc_top,hold_slack_ns,-0.025583
 rcc_top,max_delays_ns,3.333
 rcc_top,period_ns,1.111
-rcc_top,power_mw,206.745
-rcc_top,setup_slack_ns,-0.191474
-rcc_top,synth_cells,44306
+rcc_top,power_mw,205.97
+rcc_top,setup_slack_ns,-0.180009
+rcc_top,synth_cells,44338
 rcc_top,timed_endpoints,42355
-rcc_top,wire_length_um,772830
+rcc_top,wire_length_um,773967

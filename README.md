@@ -28,13 +28,12 @@ databases, GDS and hand-off views in 6 h 25 min on 14 threads (run
 `top_route_14`). In the same run the slice's whole sign-off is `SIGNOFF
 OPEN` (rtl, ir and slack, each in `signoff/pending`). The top's detailed
 route stops after its 11 bounded passes with 281 router markers, all in
-the south strip. The run was ended during the top's sign-off, so its
-scan shift simulations, flat timing and own checks did not run on
-`top_route_14`; the top's figures below that name `top_route_12` come
-from the last top that had them. `top_route_12`'s whole run is `SIGNOFF
-OPEN` with 20 checks passed and the rest in `signoff/pending`; the rows
-for slack and electrical give `top_route_14`'s figures from the part of
-its run that finished.
+the south strip. The top's whole sign-off in the same run passed 19 checks; routing, drc,
+lvs, slack, clocks, electrical and levels are open, each a row of
+`signoff/pending` with `top_route_14`'s figure. The run was then ended in
+its scan shift simulations, so flat timing, the own checks and the scan
+shift simulations did not run on these builds: figures below that name
+`top_route_12` or `slice_route_2` come from the last build that had them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,7 +58,7 @@ its run that finished.
 | SLVT share | 32% at most at each level | slice 16.0%, top 7.0%, 14.2% over all | `make own-checks` on `slice_route_2` and `top_route_12` |
 | Static IR drop | 1% in the slice, 2% at the top | slice 1.25%, not met (2.62% with denser straps, `slice_route_3`, not kept); top 1.34% on VDD and 1.86% on VSS, met (5.2% in `top_route_12`, before the new top grid) | `slice_route_5` and `top_route_14` sign-off |
 | Slice clock | skew 33.4 ps at most (own bound) | skew 75.2 ps at SS and 46.9 ps at FF, insertion 317.9 ps at SS | `make own-checks` on `slice_route_2` |
-| Top clock | skew 33.4 ps at most (own bound) | core_clk 142.3 ps at SS, 145.7 ps across the hierarchy; insertion 656.5 ps; port register skew 77.9 ps against sign-off's 55.6 ps | `make own-checks` and sign-off on `top_route_12` |
+| Top clock | skew 33.4 ps at most (own bound) | core_clk 142.3 ps at SS, 145.7 ps across the hierarchy; insertion 656.5 ps (`top_route_12`); port register skew within sign-off's bound, clock slew up to 118.6 ps against 60 ps on 120 pins (`top_route_14`) | `make own-checks` on `top_route_12`, sign-off on `top_route_14` |
 | Scan chains | 20, each flushed | all 20 traced and flushed on the top's final netlist (43,076 flops), the slice's 4 on its own | `make scan-sim` on `slice_route_2` and `top_route_12` |
 | Coverage of lines and branches | 90% | slice 100% / 99.72%, top 99.39% / 99.31% | `mutants_3`, `runs/mutants_3.rst` |
 | Mutants caught, all / control | 85% / 70% | slice 90% / 95%, top 96.7% / 90% | `mutants_3`, `runs/mutants_3.rst` |
@@ -93,15 +92,14 @@ judges it:
 - The top's static drop is met with the new grid: 1.34% on VDD and
   1.86% on VSS (`top_route_14`, against 5.2% and 3.17% in `top_route_12`);
   the own IR split over both levels did not run on it.
-- Top clocks: port register skew over the sign-off bound, 135 fill-engine
-  clock pins over the clock slew limit, and skew of 142.3 ps against the
-  own bound.
+- Top clocks: 120 clock pins over the clock slew limit (118.6 ps against
+  60 ps, `top_route_14`), and skew of 142.3 ps against the own bound
+  (`top_route_12`).
 - Slew: with a tie cell for each load the 4.34 ns tie net of
   `top_route_12` is gone; 143 pins at SS still exceed 0.32 ns, up to
   0.607 ns on wire buffers of long nets (`top_route_14`).
-- `scan_in[19]`, the fabric_clk chain's input, is now budgeted against
-  fabric_clk, so its false setup path no longer leaves a crossing without a
-  bound; not yet judged by a whole run.
+- `scan_in[19]`, the fabric_clk chain's input, is budgeted against
+  fabric_clk, and `constrained` passes (`top_route_14`).
 - A timing ECO stage on the routed database (`make stage-eco`, not in either
   level's flow) repaired the slice to +11.0 ps setup and +10.2 ps hold on
   the old wires. Its detailed route starts at 1,298 markers after the first
@@ -149,7 +147,7 @@ for the protocol models.
 | `make model` | Both Murphi models, outside CI | about 4 minutes on 2 threads |
 | `make xprop` | The four-state reset simulation in Icarus; `make xprop-broken` is its failing case without reset | about 20 minutes, most of it Icarus elaboration |
 | `make slice-route`, `make slice-gds`, `make stage-handoff LEVEL=rcc_slice` | The slice's tree, routing, fill, final database, GDS and hand-off views (GDS, LEF, Liberty at each corner written in a session of its own, netlist, SPEF, SDC of each mode, pin file) under `build/rcc_slice/handoff` | about 2 hours 10 minutes on 8 threads after placement, 76 minutes of it in detailed routing (`slice_route_2`) |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | about 7 h 30 min on 14 threads: the slice 2 h 4 min, the top 4 h 21 min (3 h 19 min of it in detailed routing, up to 24.6 GB), then the top's sign-off (about 31 min) and the own steps (about 30 min); `release_1` ran to the top's sign-off, which was ended (`runs/release_1.rst`) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the scan shift simulations, flat timing and the own checks | about 7 h 25 min on 14 threads: the slice 2 h 4 min, the top 4 h 21 min (3 h 19 min of it in detailed routing, up to 24.6 GB), the top's sign-off 28 min and the own steps about 30 min; `release_1` ran through the top's sign-off and was ended in the own steps (`runs/release_1.rst`) |
 | `signoff run signoff/rcc_slice.toml -j 8 --record` | The whole sign-off of the routed slice | about 20 minutes on 8 cores, 36 minutes on 3 (`slice_route_2`) |
 | `make own-checks`, `make own-checks-broken` | The targets that the sign-off command does not measure, and the same checks on faulty inputs | about 5 minutes on 2 threads |
 | `make scan-sim LEVEL=rcc_slice`, `make scan-sim-broken LEVEL=rcc_slice` (or `LEVEL=rcc_top`) | Traces and flushes every chain of a final netlist, and the same on a copy with one link moved | about 4 minutes each for the slice, 5 and 9 for the top on 1 thread |
