@@ -70,3 +70,4 @@ slice_route_5,rcc_slice,sign-off,func,-18.5,-26.1,2.1,,0,54182,7664.0,,,release_
 top_route_14,rcc_top,clock tree repair,func,-99.9,-7581.0,13.3,,,59154,,,,release_1.rst
 top_route_14,rcc_top,global route,func,-146.6,-5671.0,-16.2,0,,61151,,,,release_1.rst
 top_route_14,rcc_top,detailed route (11 passes),func,,,,0,281,,,,,release_1.rst
+top_route_14,rcc_top,sign-off,func,-180.0,-13710.0,-25.6,,281,,7926.1,,,release_1.rst
